@@ -1,0 +1,170 @@
+=========================
+Moorea-IMP Design Review
+=========================
+
+The plan was reviewed against the requirements alone before design work started, by
+working concrete cases through it. Rows R1 to R13 are the faults found then. Rows S1 to
+S6 are further cases found later by reading the plan, each fixed in the plan before
+the RTL concerned. Bench runs are named as in the *Moorea-IMP Design Plan*, section
+Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With each cell held in one bank, three ports sending cells of one bank offered
+       1.33 records per cycle to a bank that takes one. Eight-slot FIFOs filled within
+       72 cycles (41 with four ports), and a cycle model of a plate sent in block
+       order dropped 398 of 1,024 records.
+     - high
+     - Cells are striped over the banks of their region (slot base + k, bank slot mod
+       NUM_BANKS/2), and the record FIFO holds 16 slots.
+     - workload (four ports in block order, six ports on one region, no record lost)
+   * - R2
+     - A region could fit while one bank held more than 256 atoms (cells 0, 4, ..., 28
+       at 33 atoms each), and the 8-bit row address wrapped onto another cell's atoms
+       without an error.
+     - high
+     - With striping the region total is the only limit. A configuration whose tower
+       or plate total exceeds NUM_BANKS/2 x 256 is refused.
+     - capacity (exactly full, one atom over)
+   * - R3
+     - ``step_start`` could copy the shadow registers before the step's configuration
+       had arrived over a link, so a cell completed early with missing pairs or never
+       completed. Records arriving early were both held and dropped by two rules.
+     - high
+     - Each port opens a step with a commit slot. Activation waits for
+       ``step_start``, a commit from every port in the mask and the base
+       recomputation, and records behind a commit wait at the FIFO head.
+     - steps (configuration after ``step_start``, ``step_start`` late), port protocol
+       model
+   * - R4
+     - The swept set was updated after the sweep, so a pick in each cycle chose the
+       same cell twice. An overlapped pick missed a partner that completed during a
+       sweep, and ``region_done`` still rose with a cell pair lost.
+     - high
+     - A cell joins the swept set in the cycle of its pick, and its partner set is
+       copied in that cycle.
+     - scheduler pipeline model, workload scoreboard with cells completing during
+       sweeps
+   * - R5
+     - A header word per four-record packet held the link to one record per 2.25
+       cycles, below the required one per 2, and nothing held a packet while its CRC
+       was pending.
+     - high
+     - Packets of 8 slots carry the CRC and flags in 7 link bits of each slot, so
+       framing is free. Slots wait behind a commit pointer and a failed packet is
+       rewound.
+     - workload (``record_rate``), errors
+   * - R6
+     - With one lane of a port unlocked or in reset, the other lane's buffer filled in
+       32 words and, with no full check, the Gray pointers passed each other.
+     - medium
+     - A write that finds the buffer full is dropped and unlocks the lane. The deskew
+       discards a lane's words while its partner is down and realigns only on markers
+       with equal frame sequence.
+     - resets (one lane reset), errors (one lane losing lock)
+   * - R7
+     - A bit error in a header length lost packet framing for good, and a restart
+       could begin in the middle of a packet.
+     - medium
+     - Slots are aligned to frames and carry a first-of-packet flag, and the port
+       discards slots up to the next first flag after a CRC failure or a restart.
+     - errors (bit errors in flags and data)
+   * - R8
+     - The 25 um strip over the banks would have held 4,400 um2 of FIFOs, register file
+       and tracker at 78 to 89% local density while the leg sat near 32%.
+     - medium
+     - Bounds and grid registers moved into the leg, FIFOs to the lower leg at the
+       junction, bank registers into the bank channels, outline sized at 53%.
+     - first placement, density map
+   * - R9
+     - Timed against the ``core_clk`` pin, the south and east output budgets failed
+       with a 350 ps tree, and the assumed 55 ps clock to output was too low.
+     - medium
+     - No change to the reference, because these neighbors share the chip's balanced
+       ``core_clk`` tree and their budgets count from the mean arrival. The lanes count
+       from the pin. Clock to output is taken as 90 ps, leaving about 700 ps of logic.
+     - sign-off timing, both modes
+   * - R10
+     - Lane buffers 6 to 25 um from the edge left 137 um2 for about 610 um2 of lane
+       logic, and their west-facing pins pulled core read logic into that strip.
+     - medium
+     - The two buffers of a port are a mirrored pair 35 to 60 um from the edge, facing
+       a shared channel.
+     - first placement, density map
+   * - R11
+     - At ``NUM_BANKS`` = 6 a step holds only 1,536 atoms, not 2,048.
+     - medium
+     - Capacity is NUM_BANKS x 256 as the parameter implies, stated in the plan, with
+       8 or 10 preferred where the cell count allows.
+     - first synthesis run record
+   * - R12
+     - Sign-off adds the stated macro power to the power in the macro Liberty, about
+       3 mW per clock pin, so a lane buffer counted 7.7 mW instead of 1.5 mW.
+     - medium
+     - Sign-off and the flow read run-time copies of the macro Liberty files without
+       power groups.
+     - sign-off power and IR checks
+   * - R13
+     - A lane reset between the two halves of a record left an orphan half that was
+       paired with a half of the next record.
+     - medium
+     - Halves are tagged, and a lane or port reset flushes the transport and the
+       uncommitted FIFO entries.
+     - resets (lane reset in each cycle of a record transfer)
+   * - S1
+     - A late cell picked with the scheduler idle and both streams empty joined the
+       swept set at once, so for a few cycles every cell was complete and swept with
+       none of its pairs in the streams, and ``region_done`` could rise before the
+       last pairs were issued.
+     - high
+     - ``region_done`` also requires an empty partner set, no cell pair waiting or in
+       progress, no read in flight and both output buffers empty.
+     - scheduler pipeline model, backpressure (``region_done`` only after the last
+       transfer)
+   * - S2
+     - Links have no backpressure, so a neighbor more than 32 cycles ahead of this
+       node overflowed the 16-slot record FIFO behind its commit, and the step hung
+       on the lost records.
+     - high
+     - ``region_done`` is 1 after reset and falls at activation. Senders send only idle
+       slots between their commit and a machine-wide barrier on that fall.
+     - steps (a neighbor far ahead), port protocol model
+   * - S3
+     - Every FIFO head asked for its cell's next bank, so ports sending atoms of one
+       cell shared one write per cycle and six such ports lost records.
+     - high
+     - Slots are reserved at the FIFO heads by rank among the heads of the same cell
+       in one cycle, then banks are arbitrated. Completion counts actual writes.
+     - workload (six ports sending atoms of one cell)
+   * - S4
+     - A configuration packet lost to a CRC error let a step start with stale
+       configuration.
+     - high
+     - Each commit carries the number of configuration packets sent since the previous
+       commit, and a commit whose count differs from the number accepted is refused,
+       so the step does not start.
+     - errors (lost configuration packet), port protocol model
+   * - S5
+     - A lane reset asserted asynchronously through a reset synchronizer acted on
+       synchronous-reset logic in the middle of a cycle and could corrupt FIFO pointers
+       that must survive the reset.
+     - medium
+     - Each lane reset reaches the core through a two-stage ``core_clk`` synchronizer
+       for assertion and release, and its delay is part of the minimum reset length.
+     - resets (lane reset at minimum length in each cycle of a transfer between
+       clocks)
+   * - S6
+     - A packet cut off by a deskew restart could be committed together with the next
+       good packet.
+     - high
+     - Every deskew restart in the middle of a packet rewinds the port's FIFO write
+       pointer to its commit pointer and flushes the transport.
+     - errors (marker loss in mid-packet), resets

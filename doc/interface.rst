@@ -1,0 +1,597 @@
+==================================
+Moorea-IMP Ports and Registers
+==================================
+
+Moorea-IMP receives atom records and its configuration over twelve serial lanes, stores
+the atoms of one step and sends every tower and plate atom pair on two streams. A node
+sequencer starts each step with ``step_start`` and learns of its end from
+``region_done``. There is no other control port and no register can be read. This
+manual defines everything that can be seen at the ports. ``NUM_BANKS`` is the size
+parameter (planned 8) and K = NUM_BANKS/2 is the number of banks of each region.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 9 18 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing
+   * - ``rx_clk_N`` (N = 0 to 11)
+     - in
+     - 1
+     - 
+     - 1.125 GHz +/-100 ppm, recovered by lane N's CDR
+   * - ``rx_rst_n_N``
+     - in
+     - 1
+     - asynchronous
+     - active low, see Resets
+   * - ``rx_valid_N``
+     - in
+     - 1
+     - ``rx_clk_N``
+     - valid 0.356 ns after the ``rx_clk_N`` edge at the pin
+   * - ``rx_data_N``
+     - in
+     - 32
+     - ``rx_clk_N``
+     - valid 0.356 ns after the ``rx_clk_N`` edge at the pin
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - 1.125 GHz, period 0.888 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - active low, see Resets
+   * - ``step_start``
+     - in
+     - 1
+     - ``core_clk``
+     - 0.489 ns after the mean clock arrival
+   * - ``region_done``
+     - out
+     - 1
+     - ``core_clk``
+     - required 0.489 ns before the next mean clock arrival
+   * - ``pair_tower_data``
+     - out
+     - 128
+     - ``core_clk``
+     - required 0.445 ns before the next mean clock arrival
+   * - ``pair_tower_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - as ``pair_tower_data``
+   * - ``pair_tower_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - 0.445 ns after the mean clock arrival
+   * - ``pair_plate_data``
+     - out
+     - 128
+     - ``core_clk``
+     - required 0.445 ns before the next mean clock arrival
+   * - ``pair_plate_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - as ``pair_plate_data``
+   * - ``pair_plate_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - 0.445 ns after the mean clock arrival
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - 100 MHz, shift mode only
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 0 in function, 1 in shift
+   * - ``scan_enable``
+     - in
+     - 1
+     - static
+     - 0 in function, 1 in shift
+   * - ``scan_in``
+     - in
+     - 24
+     - ``scan_clk``
+     - 4.0 ns after the mean ``scan_clk`` arrival
+   * - ``scan_out``
+     - out
+     - 24
+     - ``scan_clk``
+     - required 4.0 ns before the next mean ``scan_clk`` arrival
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. All
+outputs come from registers. In the RTL ``scan_out`` is tied to 0, because the chains
+are stitched in the netlist. Chain N (0 to 11) holds the ``rx_clk_N`` domain and chains
+12 to 23 the ``core_clk`` domain.
+
+Lanes
+=====
+
+A lane word is transferred at a rising edge of ``rx_clk_N`` at which ``rx_valid_N`` is
+1. Edges with ``rx_valid_N`` = 0 carry nothing and advance nothing. Lane N belongs to
+port N/2. Lane 2p is the port's lane A and lane 2p+1 its lane B.
+
+Scrambling
+----------
+
+Every word is scrambled by a self-synchronous scrambler with the polynomial
+x^58 + x^39 + 1. Bit 0 of a word is the first bit in time and bit 31 the last. With d
+the data bits and s the line bits, the sender computes s[n] = d[n] ^ s[n-39] ^ s[n-58]
+and the receiver d[n] = s[n] ^ s[n-39] ^ s[n-58]. The receiver keeps the last 58 line
+bits and needs no seed. Its history is cleared by reset, so the first 58 bits after a
+lane reset are not decoded correctly.
+
+Frame
+-----
+
+After descrambling a lane carries frames of 2,048 words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Word
+     - Content
+   * - 0
+     - alignment marker: [31:16] = 16'hF0C3, [15:12] = lane number N, [11:8] = 0,
+       [7:0] = frame sequence, which increments by 1 in every frame modulo 256
+   * - 1
+     - skip word, dropped by position whatever it holds (the sender sends
+       32'h0F0F0F0F)
+   * - 2 to 2047
+     - payload
+
+A word is recognized as a marker when its bits [31:8] equal {16'hF0C3, N, 4'h0}, so a
+lane connected to the wrong pin never locks.
+
+Lock
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Rule
+   * - unlocked
+     - A recognized marker starts a candidate. If the word exactly 2,048 words later is
+       also a recognized marker and the buffer is not full, the lane locks and that
+       marker is the first word written into the buffer. Otherwise the candidate is
+       dropped. Nothing is written.
+   * - locked
+     - The frame position counts 0 to 2047. The word at position 0 is written with the
+       marker flag set, whatever it holds. A recognized marker there clears the miss
+       count and any other word increments it. Position 1 is dropped. Positions 2 to
+       2047 are written with the marker flag clear.
+   * - losing lock
+     - On the fourth consecutive missed marker the lane unlocks and that word is not
+       written. A word that finds the lane buffer full (judged from the synchronized
+       read pointer) is dropped and the lane unlocks.
+
+A lane buffer entry holds the data in bits [31:0] and the marker flag in bit [32]. The
+buffer holds 32 entries. Its write and read pointers are 6-bit binary counters that
+cross between the clocks as Gray codes through two-stage synchronizers. The writer sees
+the buffer full when its pointer is 32 ahead of the synchronized read pointer, and the
+reader sees a word available when the synchronized write pointer differs from its own.
+
+Port deskew
+-----------
+
+The deskew of port p pops lanes A and B from their buffers.
+
+While unaligned it discards each lane's words until the lane's head is a marker. When
+one head is a marker and the other is not, it holds the marker and discards the other
+lane's words. If 16 words are discarded on the other lane while a marker is held, the
+held marker is dropped and the search goes on. When both heads are markers with equal
+frame sequence, the port is aligned and both markers are consumed. With unequal
+sequences the marker with the older sequence is discarded and the search goes on. A
+sequence a is older than b when (a - b) taken as a signed 8-bit number is negative.
+
+While aligned it pops both lanes together whenever both have a word. The port word is
+{lane B, lane A}, lane A in bits [31:0]. Two markers with equal sequence are consumed
+and restart the slot framing. A marker on one lane only, or two markers with unequal
+sequence, starts a deskew restart: the port is unaligned again. A lane that unlocks is
+seen as a missing marker. While either lane of the port is in reset, the deskew is held
+in reset. A port tolerates up to 16 words of skew between its lanes.
+
+Slots and packets
+=================
+
+Two consecutive port words after a marker pair form a slot. The first port word is
+slot[63:0] and the second slot[127:64]. A frame holds 1,023 slots per port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Bits
+     - Field
+     - Content
+   * - [31:0]
+     - x
+     - unsigned fixed-point coordinate
+   * - [63:32]
+     - y
+     - unsigned fixed-point coordinate
+   * - [95:64]
+     - z
+     - unsigned fixed-point coordinate
+   * - [111:96]
+     - index
+     - atom index
+   * - [120:112]
+     - type
+     - atom type
+   * - [127:126]
+     - kind
+     - 0 idle, 1 atom, 2 config, 3 commit
+   * - [125]
+     - first
+     - first slot of a packet
+   * - [124:121]
+     - share
+     - 4 bits of the packet CRC
+
+A packet is exactly eight consecutive slots of one port, the first with the first flag
+set and the others with it clear. Slot k (0 to 7) of a packet carries CRC bits
+[4k+3:4k] in its share field. A marker pair between two slots of a packet does not
+break the packet. Outside a packet, slots without the first flag are discarded. A slot
+with the first flag inside a packet aborts that packet and starts a new one. After a
+CRC failure, an abort or a deskew restart the port discards slots up to the next first
+flag.
+
+CRC-32
+------
+
+The CRC uses the polynomial 0x04C11DB7 and the initial value 0xFFFFFFFF, with no
+reflection and no final inversion. It is computed over the 16 port words of the packet
+in arrival order, each fed from bit 63 down to bit 0, with the share bits set to 0
+(bits [60:57] of the second port word of each slot). This is the CRC-32/MPEG-2
+algorithm (check value 0x0376E6E7 for the ASCII string 123456789) over the 128 bytes
+of the packet with each port word written most significant byte first. The packet is
+good when the computed CRC equals the 32 bits gathered from the shares.
+
+As an example, a commit packet whose slot 0 has kind commit, the first flag and step
+parity 1, followed by seven all-zero idle slots, has the CRC 0xE7AE459B. On the link
+its slots are zero except for bit 0 of slot 0 and the top byte of each slot, which is
+8'hF6, 8'h12, 8'h0A, 8'h08, 8'h1C, 8'h14, 8'h0E and 8'h1C for slots 0 to 7.
+
+Packet classes
+--------------
+
+A packet whose first slot has kind config is a configuration packet. Its config slots
+are register writes and its other slots are ignored. Every other packet is a data
+packet. Its atom slots are records, its commit slots are commits, and its idle and
+config slots are ignored.
+
+A good configuration packet applies its writes to the shadow registers in slot order,
+one per cycle, after the CRC has passed. A bad one applies none. A good data packet
+becomes visible to the crossbar as a whole after its eighth slot. A bad or aborted one,
+or one cut by a deskew restart or a reset of either lane of the port, is discarded as a
+whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Slot
+     - Bits
+     - Content
+   * - config
+     - [31:0]
+     - register data
+   * - config
+     - [39:32]
+     - register address
+   * - commit
+     - [0]
+     - step parity
+   * - commit
+     - [15:8]
+     - number of configuration packets sent by this sender since its previous
+       commit, modulo 256
+
+Other data bits of config and commit slots are ignored. The deskew counts the
+configuration packets that passed their CRC since the last commit that passed its CRC
+on this port. The count is cleared when a data packet holding a commit passes its CRC
+and by a reset of either lane of the port. A commit whose count differs from this count
+is refused (see Steps).
+
+Registers
+=========
+
+Configuration is written only by configuration packets. Unused data bits are ignored,
+and writes to unlisted addresses are ignored. Every register resets to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 28
+
+   * - Address
+     - Register
+     - Bits
+     - Reset
+   * - 8'h00 to 8'h05
+     - tower box x_min, x_max, y_min, y_max, z_min, z_max
+     - [31:0]
+     - 0
+   * - 8'h08 to 8'h0D
+     - plate box x_min, x_max, y_min, y_max, z_min, z_max
+     - [31:0]
+     - 0
+   * - 8'h10 to 8'h12
+     - grid origin x, y, z
+     - [31:0]
+     - 0
+   * - 8'h13
+     - cell_shift (cell edge is 2^cell_shift)
+     - [4:0]
+     - 0
+   * - 8'h14
+     - tower_cells, 1 to 64
+     - [6:0]
+     - 0
+   * - 8'h15
+     - plate_nx
+     - [3:0]
+     - 0
+   * - 8'h16
+     - plate_ny
+     - [3:0]
+     - 0
+   * - 8'h17
+     - port_mask, bit p for port p
+     - [5:0]
+     - 0 (no port needs to commit)
+   * - 8'h40 + c
+     - expected count of cell c, c = 0 to 63
+     - [10:0]
+     - 0
+
+Every register exists twice. Writes go to the shadow copy, and activation copies the
+shadow copies into the active ones, which are used by the step. Cells 0 to
+tower_cells-1 are tower cells and cells tower_cells to 63 plate cells. The shadow base
+of a cell is the sum of the expected counts of the cells before it in its region.
+
+After every shadow write the bases are recomputed, which takes at most 16 cycles plus
+a fixed latency, and a write during a recomputation restarts it. The configuration is
+ready when a recomputation has finished with no write since, the tower total is at most
+K x 256 and the plate total is at most K x 256. A configuration that exceeds either
+total is refused, and it blocks activation until later writes make it fit.
+
+Classification
+==============
+
+Each atom record is classified with the active registers. Coordinates are unsigned.
+
+* A record is in the tower box when tower x_min <= x <= x_max, y_min <= y <= y_max and
+  z_min <= z <= z_max, and in the plate box under the same rule with the plate
+  registers. A record in both boxes is a tower record.
+* The tower cell is (z - origin z) >> cell_shift, computed modulo 2^32. It is valid
+  when it is below tower_cells, and the cell index is the tower cell.
+* For the plate, cx = (x - origin x) >> cell_shift and cy = (y - origin y) >>
+  cell_shift, both modulo 2^32. The cell index is tower_cells + cy x plate_nx + cx,
+  valid when cx < plate_nx, cy < plate_ny and the index is below 64.
+* A record that is in neither box or has no valid cell is dropped.
+
+The stored record keeps bits [120:0] as received and replaces the link bits with the
+region in bit [127] (0 tower, 1 plate) and the cell index in bits [126:121].
+
+Storage
+=======
+
+The atoms of a cell are striped over the K banks of its region. Atom k of cell c takes
+region slot base(c) + k, in bank slot mod K of its region at row slot / K. Banks 0 to
+K-1 are the tower banks and K to 2K-1 the plate banks. Atom k of a cell is the k-th
+record of that cell to be given a slot in the current step. Within one port the slots
+follow arrival order. Between ports the order is set by the allocation and is not
+defined at the ports.
+
+A record for a cell whose expected count has already been reached is dropped, and so is
+every record of a cell with an expected count of 0. A cell that loses a record never
+completes, so its step never ends.
+
+Steps
+=====
+
+``region_done`` is 1 after reset. A ``step_start`` pulse while ``region_done`` is 1 is
+remembered until activation. A ``step_start`` while ``region_done`` is 0 is ignored.
+The expected step parity is 0 after reset.
+
+A commit at the head of a port's FIFO is valid when its parity equals the expected
+parity and its count matched. A commit with the wrong parity or a count mismatch is
+refused: it is removed at once and has no other effect. A valid commit stays at the
+head, and the records behind it wait, until activation.
+
+Activation happens in the first cycle in which all of the following hold:
+
+* a ``step_start`` has been remembered,
+* the configuration is ready,
+* every port in the shadow port_mask has a valid commit at its FIFO head.
+
+At activation, in one cycle, the shadow registers and bases are copied into the active
+registers, every received count and the scheduler's sets are cleared, the expected
+parity toggles, the valid commits at the heads of all ports (in the mask or not) are
+removed and ``region_done`` falls.
+
+A sender must keep these rules:
+
+1. Configure the step with configuration packets, then send a data packet with the
+   commit. Its parity is 0 for the first step after reset and alternates with every
+   step, and its count is the number of configuration packets sent since the previous
+   commit. After a refused commit the configuration and the commit are sent again
+   with the same parity.
+2. Send only idle slots between its commit and the fall of ``region_done``, which is
+   the machine-wide barrier of the step.
+3. After the barrier, send the step's atoms. Configuration for the next step may follow
+   them on the same port.
+
+A sender that broke rule 2 by more than 32 cycles of full-rate data would overflow the
+16-slot record FIFO. A packet that finds the FIFO full is discarded whole.
+
+Pair streams
+============
+
+A stream transfers a word at a rising edge of ``core_clk`` at which its valid and its
+ready are both 1. The two streams are independent, and each may stall on its own ready,
+but they carry the same sequence of pairs, so the n-th word of the tower stream and the
+n-th word of the plate stream form the n-th pair. Each word is a stored record (see
+Classification). A valid is never withdrawn before its transfer and the data does not
+change while the valid waits.
+
+Pairs are issued for every pair of a tower cell and a plate cell that both have atoms,
+exactly once for each pair of atoms. The order follows these rules.
+
+* Cells are picked one at a time when the previous cell has used up its partners. The
+  pick takes the lowest complete and not yet picked cell, skipping for that cycle a
+  cell whose first bank is written in the next cycle.
+* A picked cell is paired with every already picked cell of the other region that has
+  atoms, lowest cell first.
+* Within a cell pair (t, p) the pairs are (atom i of t, atom j of p) for i from 0 to
+  n_t - 1 and, inside it, j from 0 to n_p - 1. Each tower atom thus stays on the tower
+  stream for n_p consecutive pairs.
+
+The pick order depends on when cells complete and on bank writes, so a testbench can
+rely on the set of pairs, on the grouping by cell pair and on the order within a cell
+pair, with the atom order defined under Storage.
+
+``region_done`` rises when every cell is complete and picked, no cell pair is waiting
+or being swept, no read is in flight and every issued pair has been transferred on
+both streams. If the last pair is transferred at the edge that ends cycle m,
+``region_done`` is 1 from cycle m + 2. It falls at activation.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - two ports write one register in one cycle
+     - The higher port number stands.
+   * - one port's writes
+     - Applied in slot order, one per cycle.
+   * - a shadow write during a base recomputation
+     - The recomputation restarts and the configuration is not ready until it
+       finishes.
+   * - a shadow write that meets activation
+     - A write that lands before the activation cycle delays activation until the
+       recomputation after it has finished. A write that lands in the activation cycle
+       is not copied and belongs to the next step.
+   * - shadow writes while a step runs
+     - Allowed. They change only the shadow registers and are used by the next
+       activation.
+   * - ports competing for one bank
+     - One write per bank per cycle. Heads are served in a round-robin order whose
+       start moves by one port every cycle. Heads of one cell take consecutive slots
+       in that order. A head that loses waits and asks again. No record is lost.
+   * - a crossbar write against a scheduler read on one bank
+     - The write has priority. The scheduler sees the write one cycle ahead and delays
+       its read, so the two never meet at the macro.
+   * - ``step_start`` before, between or after the commits
+     - Free order. Activation waits for all of them.
+   * - ``step_start`` while a step is running
+     - Ignored.
+   * - two ``step_start`` pulses before activation
+     - One step.
+   * - two commits at one port before activation
+     - The first valid commit holds the head. The second waits behind it, and after
+       activation it carries the old parity and is refused when it reaches the head.
+   * - commits of several ports in one cycle
+     - Each port's head is judged on its own.
+   * - a commit of a port outside the port mask
+     - Not waited for, and removed at activation if valid.
+   * - a record for a complete cell
+     - Dropped.
+   * - a record that reaches a FIFO head while no step runs
+     - Waits at the head and is stored in the next step.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. The core side of each lane
+sees ``rx_rst_n_N`` through a two-stage synchronizer, so it enters reset 2 to 3
+``core_clk`` cycles after the assertion and leaves it 2 to 3 cycles after the release.
+Each domain leaves reset at the second rising edge of its clock after its reset input
+rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Reset
+     - Effect when asserted alone
+     - Minimum length
+   * - ``rx_rst_n_N``
+     - Lane N unlocks, its descrambler history and buffer pointers are cleared on both
+       sides, and port N/2's deskew, its configuration packet count, its transport
+       stages and its uncommitted FIFO entries are cleared. A packet in progress on the
+       port is discarded, and so are configuration writes of the port not yet applied.
+       Committed packets already in the FIFO, the registers and the running step are
+       kept. The other lane of the port is not reset, but it is not read while the
+       port is in reset, and if its buffer fills it unlocks. The port realigns after
+       both lanes are locked, at least 2,049 words after the reset.
+     - 4 cycles of ``rx_clk_N`` and 4 of ``core_clk``
+   * - ``core_rst_n``
+     - Everything is cleared: every lane's rx side and read side, every port, FIFO and
+       count, the shadow and active registers, the scheduler and both output streams.
+       ``region_done`` is 1, both valids are 0 and the expected parity is 0. Every lane
+       must lock again.
+     - 4 cycles of ``core_clk`` and 4 of every ``rx_clk_N``
+
+No port accepts a transfer while the logic behind it is in reset. Lane words are
+ignored while the lane's rx side is in reset, ``step_start`` is ignored while the core
+is in reset, and both valids are 0 during a core reset. The first transfer after a
+reset ends is accepted: a lane word transferred at the edge at which the rx side leaves
+reset is processed, and a ``step_start`` in the first cycle after the core leaves reset
+is remembered.
+
+A step that cannot finish, because a record was lost or a commit never arrives, is left
+only by ``core_rst_n``.
+
+Latencies
+=========
+
+These latencies are fixed and hold with the scheduler idle, no bank conflict and both
+ready inputs at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - From and to
+     - Cycles of ``core_clk``
+   * - last bank write of a cell (cycle 0) to the first bank read of a pair that holds
+       it, when its partner cells were picked before
+     - 4
+   * - bank read to the pair on the ``pair_*`` pins with both output buffers empty
+     - 2
+   * - last pair transferred (cycle m) to ``region_done`` = 1
+     - from cycle m + 2
+   * - ``step_start`` high in cycle s, with the configuration ready and every commit at
+       its FIFO head, to ``region_done`` = 0
+     - from cycle s + 4
+   * - classifier, slot in to record out (inside the block, for the reference model)
+     - 2
+   * - pairs per cycle on a cell pair with both ready inputs held at 1
+     - 1

@@ -1,0 +1,700 @@
+=======================
+Moorea-IMP Design Plan
+=======================
+
+Moorea-IMP is the neutral-territory position import engine of the molecular-dynamics
+node ASIC. The machine has 512 nodes in an 8 x 8 x 8 torus and one engine per node.
+In every time step the engine receives from the six torus neighbors the atoms of its
+node's tower (the column of cells along z) and plate (the slab of cells in its xy
+plane), stores them in eight atom banks, tracks when each of 64 cells is complete, and
+streams every tower atom against every plate atom of each tower and plate cell pair to
+the pair pipelines at one pair per cycle.
+
+Atoms arrive over twelve serial lanes, two per neighbor, each on its own recovered
+clock. Everything after the lane buffers runs on ``core_clk`` at 1.125 GHz. The block
+is one flat ASAP7 macro, ``moorea_imp``, with 20 SRAM macros and about 50,000 placed
+cells (estimate). Bit formats, the register map, protocol rules and the latencies seen
+at the ports are defined in the *Moorea-IMP Ports and Registers* manual. This plan
+gives the structure, the sizes and the budgets.
+
+Data flow
+=========
+
+A lane's words are captured on its ``rx_clk_N``, descrambled, locked to alignment
+markers and written into the lane's buffer. The core side of each port pops both of
+its lanes together, aligns them on markers and assembles 128-bit slots. Slots are
+grouped into packets of eight with a CRC-32. Configuration packets go to the register
+file. Atom records are tagged with their region and cell by the classifier, carried
+down the leg of the floorplan to a record FIFO per port, and written into the atom
+banks by the import crossbar. The completion tracker counts the writes of each cell,
+and the pair scheduler sweeps tower and plate cell pairs as their cells complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 52
+
+   * - Unit (module)
+     - Count
+     - Clock
+     - Function
+   * - ``lane_receive``
+     - 12
+     - ``rx_clk_N``
+     - capture, descrambling, marker lock, skip drop, lane buffer write
+   * - ``lane_buffer``
+     - 12
+     - ``rx_clk_N`` and ``core_clk``
+     - elastic and deskew buffer around ``fakeregfile_32x46``, Gray pointers
+   * - ``port_deskew``
+     - 6
+     - ``core_clk``
+     - lane alignment, slot and packet framing, CRC-32, configuration writes, commit count
+   * - ``region_classifier``
+     - 6
+     - ``core_clk``
+     - tower or plate tag and cell index of each record
+   * - ``import_crossbar``
+     - 1
+     - ``core_clk``
+     - transport from the leg, record FIFOs with packet commit, slot reservation, bank writes
+   * - ``atom_bank``
+     - ``NUM_BANKS``
+     - ``core_clk``
+     - one atom per word in ``fakeram_256x128``
+   * - ``completion_tracker``
+     - 1
+     - ``core_clk``
+     - received count against expected count for each of 64 cells
+   * - ``pair_scheduler``
+     - 1
+     - ``core_clk``
+     - ready pick, pair sweep, bank reads, two output streams, ``region_done``
+   * - ``register_file``
+     - 1
+     - ``core_clk``
+     - shadow and active configuration, base addresses, step control
+   * - ``clock_mux``, ``clock_gate``, ``bit_sync``, ``reset_sync``
+     - 
+     - 
+     - wrappers of clock and synchronizer cells
+
+Port p (0 to 5) uses lanes 2p and 2p+1. Lanes 0 and 1 are at the north end of the west
+edge. Each port delivers one 64-bit port word per cycle, so one slot every two cycles.
+A frame of 2,048 words per lane holds 1,023 slots, so at full link load with every slot
+an atom a port delivers 1,023 / 2,048 = 0.4995 records per cycle. The six ports
+together deliver at most 3 records per cycle, and each region can take 4 bank writes
+per cycle.
+
+Lane format
+===========
+
+Each lane carries 32-bit words scrambled by the self-synchronous polynomial
+x^58 + x^39 + 1, so the descrambler needs no seed and markers are found after
+descrambling. Frames are 2,048 words long. Word 0 is an alignment marker that holds a
+fixed pattern, the lane number and an 8-bit frame sequence, word 1 is a skip word that
+the receiver drops, and words 2 to 2047 are payload. A lane locks after two markers
+2,048 words apart and unlocks after four missed markers. Nothing is written into the
+lane buffer while the lane is unlocked. A word that finds the buffer full, judged from
+the synchronized read pointer, is dropped and unlocks the lane, so the pointers can
+never pass each other. The rx domains take no configuration.
+
+Slots, packets and CRC
+======================
+
+After deskew a port delivers port words with lane 2p in the low half. Two port words
+form a 128-bit slot, and slot framing restarts at every marker pair. A slot has the
+layout of an atom word. On the link its 16-bit tag field carries 9 bits of atom type
+and 7 link bits: the slot kind (idle, atom, config or commit), a first-of-packet flag
+and a 4-bit share of the packet CRC. A packet is exactly eight slots and carries its
+CRC-32 in the eight shares, so framing costs no link bandwidth. A short packet is
+padded with idle slots. Before storage the classifier replaces the 7 link bits with
+the region bit and the 6-bit cell index.
+
+Packets are stored and forwarded. Slots enter the port's record FIFO behind a commit
+pointer as they arrive. When the CRC of the eighth slot passes, the packet becomes
+visible to the crossbar. When it fails, the FIFO write pointer is rewound to the commit
+pointer and the packet is gone whole. A deskew restart or a port reset in the middle of
+a packet rewinds the write pointer in the same way and flushes the port's transport
+stages, so that a cut packet can never be committed together with the next good one.
+After a CRC failure or a restart the port discards slots up to the next first-of-packet
+flag.
+
+A configuration packet updates the shadow registers only after its CRC passes. Its
+writes are applied in slot order, one per cycle per port, from an 8-entry staging
+buffer in the deskew. Writes from two ports that meet on one register in one cycle are
+applied in port order, so the higher port number stands.
+
+Configuration and steps
+=======================
+
+The shadow registers hold the tower and plate boxes, the cell grid (origin, cell edge
+as a power of two, tower cell count, plate dimensions), the port mask and the expected
+atom count of each of the 64 cells. Tower cells are numbered from 0 and plate cells
+follow. The base address of each cell is the sum of the expected counts of the cells
+before it in its region. It is recomputed after every shadow write at 4 cells per
+cycle, so in at most 16 cycles, and a write during a recomputation restarts it. A
+configuration whose tower or plate total exceeds NUM_BANKS/2 x 256 atoms is refused,
+so addresses never wrap.
+
+Each port opens its traffic for a step with a commit slot. The commit carries the step
+parity and the number of configuration packets that the sender has sent since its
+previous commit. The deskew counts the configuration packets that passed their CRC, and
+a commit whose count differs is refused, so a lost configuration packet stops the step
+from starting instead of letting it run with stale settings. The step is activated
+when three things have happened: ``step_start`` has pulsed, every port in the port mask
+has a valid commit at the head of its FIFO, and the base recomputation has finished
+with a configuration that fits. At activation the shadow registers are copied to the
+active ones, every count and scheduler set is cleared, the expected parity toggles, the
+commits are popped and ``region_done`` falls.
+
+``region_done`` is high after reset, and its fall is the machine-wide barrier of a
+step. Between its commit and that barrier a sender sends only idle slots. Without this
+rule a neighbor that started more than 32 cycles ahead of this node would overflow
+the 16-slot record FIFO behind its commit, and because links cannot be stalled the lost
+records would hang the step. ``step_start`` is ignored while a step is running. A step
+that can never finish (for example one that lost a record) is left by reset. There is
+no status port.
+
+Crossbar allocation and banks
+=============================
+
+Each port sends its records down the east side of the leg as 64-bit halves on
+consecutive cycles, tagged first or second half, through two register stages, to its
+16-slot record FIFO at the junction of leg and foot. A lane or port reset flushes the
+transport stages and the uncommitted FIFO entries, so an orphan half never pairs with a
+half of the next record.
+
+The atoms of a cell are striped over the K = NUM_BANKS/2 banks of its region. Atom k
+of cell c takes region slot base(c) + k, which lies in bank slot mod K at row slot / K.
+Consecutive records of a cell therefore go to consecutive banks. Banks 0 to K-1 hold
+the tower and banks K to 2K-1 the plate.
+
+Allocation takes one cycle. Every FIFO head that holds a committed atom record requests
+while a step runs. Heads that carry the same cell in one cycle are ranked in this
+cycle's round-robin order, and each takes the bank of its cell's next slot plus its
+rank. A head loses when an earlier head of its region asks for the same bank, and a
+head also waits when an earlier head of its own cell has lost, so the slots of a cell
+are taken in order without gaps. Granted heads pop. The round-robin start rotates by
+one port every cycle. In the next cycle the row is computed from the cell's base and
+reserved count, and the bank is written in the cycle after that. Without the ranking,
+every head of one cell would ask for the same next bank, and six ports sending one cell
+would share one write per cycle and lose records.
+
+Bank writes take priority over scheduler reads, because the links cannot be stalled.
+The crossbar publishes a registered mask of the banks that it will write in the next
+cycle, and the scheduler never reads those banks then. A record for a cell that is
+already complete is dropped at address computation, and a record outside both boxes is
+dropped by the classifier, so a step that loses records never completes. A packet that
+finds its FIFO full is discarded whole at its commit strobe.
+
+Completion and pair sweep
+=========================
+
+The completion tracker counts the actual bank writes of each cell, up to K per region
+in one cycle, and registers the complete flag when the count reaches the expected
+count. The scheduler keeps three 64-bit sets: complete, swept, and the partners still
+to pair with the current cell.
+
+The ready pick chooses the lowest complete and unswept cell whose first bank has no
+write in the next cycle. It is one 64-bit priority select with the bank-conflict mask in
+one cycle. A new cell is picked once the partner set of the current one is used up, at
+the latest in the cycle that takes its last partner. In the cycle of the pick the cell
+joins the swept set and its partner set is loaded with the swept cells of the other
+region that hold atoms. Picks may therefore overlap the end of a sweep, and each tower
+and plate cell pair is issued exactly once, when its later cell is picked. The
+scheduler skips the cycle after activation so that no complete flag of the old step is
+seen.
+
+For a cell pair the tower atoms are read one at a time, and each is held while every
+plate atom of the partner cell is read, one per cycle. A pair is issued only when both
+output buffers have room, counting the reads in flight, so the streams sustain one pair
+per cycle with both ready inputs high. Both streams carry the pairs in the same order.
+
+``region_done`` rises when every cell is complete and swept, the partner set is empty,
+no cell pair is waiting or being swept, no read is in flight and both output buffers
+are empty. The last four conditions close a gap in which a late cell is picked with the
+scheduler idle. A picked cell joins the swept set at once, so for a few cycles every
+cell is complete and swept while its pairs are not yet in the streams.
+
+The completion-to-issue time, with the scheduler idle and no bank conflict, is 4
+cycles against the specification's limit of 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 0
+     - bank write of the cell's last atom, received count and complete flag registered
+       at the end of the cycle
+   * - 1
+     - ready pick, swept set and partner set loaded
+   * - 2
+     - partner pick, cell pair registered
+   * - 3
+     - first pair's banks and rows computed, read registered
+   * - 4
+     - first bank read (chip enable and address at the macro pins)
+   * - 5
+     - read data at the macro output, loaded into the output register
+   * - 6
+     - first pair on the ``pair_*`` pins
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 42
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``g_bank[0..7].u_atom_bank.u_ram``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - single port, banks 0 to 3 tower and 4 to 7 plate, 256 atoms each
+   * - ``g_lane[0..11].u_lane_buffer.u_regfile``
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - write on ``rx_clk_N``, read on ``core_clk``, 33 bits used of 46
+
+Write mask pins are tied high. Both macros have a typical view only, so their timing
+takes a 10% derate and every figure that rests on them is an estimate. The project
+keeps its own behavioral model of ``fakeregfile_32x46``.
+
+The record FIFO holds 16 slots. A packet becomes visible only after its eighth slot, so
+one packet of 8 slots must be able to arrive while the previous one drains. The
+crossbar drains a committed packet at up to one record per cycle, twice the arrival
+rate, so two packets suffice when bank collisions cost single cycles.
+
+Each output buffer holds 4 entries, the port register included. The credit loop runs
+through four registers: the issue decision, the bank read, the output register and the
+transfer that returns the credit. Four entries let the scheduler issue a pair in every
+cycle while both ready inputs stay high.
+
+Each lane buffer holds 32 words, sized for the worst case of the earlier lane of a
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Contribution
+     - Words
+   * - lane skew held while the later lane's marker arrives
+     - 16
+   * - written words not yet visible to the reader (launch register and two
+       synchronizer stages in ``core_clk``)
+     - 3
+   * - read words not yet seen free by the writer (launch register and two
+       synchronizer stages in ``rx_clk_N``)
+     - 3
+   * - read in progress at the macro
+     - 1
+   * - drift between skip words at 100 ppm (2,047 words x 1e-4, rounded up)
+     - 1
+   * - total
+     - 24
+
+At +100 ppm the writer delivers at most 2,047 words per 2,048 of its cycles (the skip
+word is dropped), which is fewer than the reader can take in the same time. At -100 ppm
+the reader waits on the empty buffer. The depth of 32, the next power of two, leaves 8
+words of margin and matches the 5-bit address with a wrap bit in the Gray pointers.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 0.888 ns
+     - everything after the lane buffers, from the node PLL on the south edge
+   * - ``rx_clk_0`` to ``rx_clk_11``
+     - 0.888 ns
+     - capture, receive logic and buffer write side of lane N, from the lane's CDR
+   * - ``scan_clk``
+     - 10 ns
+     - every register in shift mode
+
+The lane clocks run at 1.125 GHz +/-100 ppm, asynchronous to ``core_clk`` and to each
+other. Their period of 0.888 ns covers +100 ppm (888.8 ps). The only crossings are the
+24 Gray pointer buses and the resets. Each pointer bus passes a two-stage ``bit_sync``
+and is constrained by ``set_max_delay -ignore_clock_latency 0.8`` from the launch flop
+to the first synchronizer flop, with ``set_false_path -hold``, because the Gray code
+lets at most one bit change per write or read and the bound keeps the bus spread below
+one period. The team's script reports every bit of the 24 buses against 800 ps and a
+bit-to-bit spread of 200 ps.
+
+Resets
+======
+
+``core_rst_n`` and ``rx_rst_n_0`` to ``rx_rst_n_11`` are active low and asserted
+asynchronously. Functional registers use a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. ``core_rst_n`` passes a ``reset_sync`` into ``core_clk``.
+The rx side of lane N is reset by a ``reset_sync`` of ``rx_rst_n_N`` and ``core_rst_n``
+together into ``rx_clk_N``. Lane N's reset reaches the core (buffer read side, port
+deskew, transport and uncommitted FIFO entries) through a two-stage ``bit_sync`` into
+``core_clk`` for both assertion and release. An asynchronous assertion there would hit
+logic with a synchronous reset in the middle of a cycle and could corrupt FIFO pointers
+that must survive the reset. ``core_rst_n`` keeps its asynchronous assertion, because
+nothing survives a core reset. Both sides of a lane buffer are always cleared together.
+
+The minimum reset length is set by the synchronizer on the core side. A low level held
+for n core cycles is sampled cleanly at least n - 1 times by the two-stage ``bit_sync``,
+because the first sample may be metastable, so the core side of the lane is in reset
+for at least n - 1 cycles. One cycle of reset clears the buffer read side, the deskew,
+the transport and the uncommitted FIFO entries, which gives n >= 2. The rx side is
+reset through its ``reset_sync`` at once and leaves reset two edges after the release,
+and it writes nothing before the lane locks again, at least 2,049 words later, so the
+order in which the two sides leave reset does not matter. Every reset is specified at
+4 cycles of each clock that it clears, twice the need, to cover 100 ppm and any phase
+between the clocks. The effect of each reset alone is given in the *Moorea-IMP Ports
+and Registers* manual, section Resets.
+
+Modes and scan
+==============
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` = 1 selects
+``scan_clk`` in the ``clock_mux`` at the root of each of the 13 trees and
+``scan_enable`` = 1. Both are 0 in ``func`` and both are constant in each mode. There
+are 24 scan chains. Chain N (0 to 11) holds the rx domain of lane N, about 250 flops.
+Chains 12 to 23 split the core domain evenly, about 1,950 flops each, so a full shift
+takes about 20 us at 100 MHz. No chain crosses a clock domain, so no lockup latch is
+needed, and no chain ends on a first synchronizer stage.
+
+Interfaces and timing budgets
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 8 36
+
+   * - Edge
+     - Ports
+     - Count
+     - Budget
+   * - west (leg)
+     - ``rx_clk_N``, ``rx_rst_n_N``, ``rx_valid_N``, ``rx_data_N[31:0]``, N = 0 to 11
+       in lane order from the north
+     - 420
+     - input 0 to 0.356 ns against the ``rx_clk_N`` edge at the pin
+   * - east (foot)
+     - ``pair_tower_data[127:0]``, ``pair_tower_valid``, ``pair_tower_ready``,
+       ``pair_plate_data[127:0]``, ``pair_plate_valid``, ``pair_plate_ready``
+     - 260
+     - input and output 0 to 0.445 ns against the mean ``core_clk`` arrival
+   * - south (foot)
+     - ``core_clk``, ``core_rst_n``, ``step_start``, ``region_done``
+     - 4
+     - input and output 0 to 0.489 ns against the mean ``core_clk`` arrival
+   * - south (foot)
+     - ``scan_clk``, ``scan_mode``, ``scan_enable``, ``scan_in[23:0]``,
+       ``scan_out[23:0]``
+     - 51
+     - shift mode only, input and output 0 to 4.0 ns against the mean ``scan_clk``
+       arrival
+
+The PHY launches on the recovered clock at the pin, so the lane budget counts from the
+pin. The pair pipelines and the node sequencer are clocked by the chip's ``core_clk``
+tree, which is balanced to this block's registers, so their budgets count from the mean
+clock arrival. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
+4 fF. Every output comes from a register, and every input other than the clocks,
+resets, scan pins and the two ready inputs is captured by a register first. The ready
+inputs enable the port registers of their streams, as a valid and ready interface
+requires. Port registers are placed within 20 um of their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget at SS
+   * - lane input, setup
+     - 888 - 356 - 27 - 25 + 40 (earliest capture clock) = 520 ps for the wire from
+       the pin to a capture register 20 um away
+   * - lane input, hold
+     - data may change at the pin edge, so the input path must be longer than the
+       capture clock insertion (40 to 85 ps) plus 8 ps, one or two delay cells
+   * - east and south outputs
+     - 888 - 445 = 443 ps (east) and 888 - 489 = 399 ps (south) for clock to output
+       (90 ps), skew above the mean (40 ps) and the wire to the pin
+   * - east and south inputs
+     - 888 - 445 - 27 - 25 = 391 ps and 888 - 489 - 27 - 25 = 347 ps for the pin to
+       the register, less the skew below the mean
+
+Floorplan
+=========
+
+The die is the bounding box of an L. The torus router fills the northeast notch, 45%
+of the bounding width by 55% of its height. The notch has a placement blockage and a
+routing blockage on every layer, the power grid included, and carries no pins. The
+starting utilization is 53%. The outline below is the first estimate from the unit
+table of the architecture. It is recomputed from the first synthesis and fixed at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Estimate
+   * - standard cells: 26,000 scan flops at 0.36 um2 and 34,000 other cells at
+       0.09 um2, plus 10% growth in repair, rounded up
+     - 13,800 um2
+   * - macros: 8 x 16.72 x 84.0 and 12 x 6.08 x 16.8
+     - 11,236 + 1,226 = 12,460 um2
+   * - area of the L at 53%: (13,800 + 12,460) / 0.53
+     - 49,600 um2
+   * - bounding box: 49,600 / (1 - 0.45 x 0.55)
+     - 65,900 um2, about 257 x 257 um
+   * - leg width (0.55 x 257) and foot height (0.45 x 257)
+     - 141 um and 116 um
+   * - notch
+     - 116 um wide by 141 um high
+
+Placement follows the data flow.
+
+* The leg above the foot holds six port bands of about 23.5 um, port 0 at the north.
+  Each band holds its two lanes' 70 pins, both lane buffers as a mirrored pair 35 to
+  60 um from the west edge with their pin edges facing a shared channel, the lane logic
+  between the pins and the buffers, and the port's deskew, CRC and classifier east of
+  them. The Gray pointer buses stay inside the band, under 40 um long.
+* The region bounds and grid registers are placed in the leg beside the six
+  classifiers that read them. Records travel down the east side of the leg through the
+  transport registers, so that the ports at the top of the leg do not have to reach
+  the foot in one cycle.
+* The record FIFOs and the allocation logic are placed in the lower leg at its junction
+  with the foot.
+* The banks stand upright in one row along the south edge of the foot, in four facing
+  pairs. The left bank of each pair is mirrored, so that both banks' pins face a 16 um
+  channel that holds their write and read registers. A pair is 49.4 um wide and the
+  row 198 um. Tower banks are west and plate banks east, with a gap of about 20 um
+  between them.
+* The strip of about 30 um above the 84 um banks holds the completion tracker, the
+  expected counts and base addresses, and the FIFO head buses on M5 to M7.
+* The scheduler's read multiplexers and output buffers are placed at the east end of
+  the foot next to the ``pair_*`` pins.
+
+The west pins are placed in lane order from the north on M4, 35 pins per lane, at a
+pitch of about 0.34 um within each band. The 260 stream pins are placed on the east
+edge of the foot on M4 at about 0.45 um pitch. ``core_clk``, ``core_rst_n``, the
+sequencer pins and the scan pins are placed on M5 on the south edge in the gap between
+the tower and plate banks.
+
+Clock trees
+===========
+
+``core_clk`` spans the whole L with at most 350 ps of insertion and 80 ps of skew. It is
+built from a placed trunk: from the pin north to the junction of leg and foot (about
+130 um), then one branch up the leg (about 141 um) and one along the foot in each
+direction (about 130 um), on M5 to M7 with a double-width rule. At about 0.5 ps per um
+the longest trunk path costs about 135 ps and leaves about 200 ps for the leaf
+clusters. The SRAM clock pins are put on the register tree after it is built.
+
+Each ``rx_clk_N`` tree is local to its band, with the same budgets of 350 ps insertion
+and 80 ps skew, measured from the pin. Its 33 capture registers hang on the first
+buffer after the ``clock_mux``, so their insertion stays between 40 and 85 ps and the
+hold fix at the lane inputs costs one or two delay cells. The rest of the lane, about
+220 registers and the buffer's write clock, follows within 80 ps.
+
+Power
+=====
+
+VDD and VSS use the following grid. The notch carries none of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 30
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - straps
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps carrying the block's supply pins
+
+Each bank and lane buffer gets a macro grid that connects its M4 pins to the M5 and M6
+straps.
+
+The IR analysis counts 6 mW per bank and 1.5 mW per lane buffer. Sign-off adds these
+figures to the power that a macro's Liberty states, and the fake macros' Liberty charges
+1.3 pJ per clock edge, about 3 mW per clock pin, so a lane buffer would count 7.7 mW.
+Sign-off and the flow therefore read run-time copies of the two macro Liberty files with
+the power groups removed, and each macro counts exactly its stated figure. The copies
+are build outputs.
+
+Each rail is fed only at points on the M7 straps, at the pitch of the chip grid above,
+never over whole straps. The pitch is derived from the drop along an M7 strap between
+two feed points. M6 and M7 have about 0.40 ohm per square, so a 0.544 um strap has
+r = 0.74 ohm per um. A strap of one net collects the current of a stripe 10.8 um wide.
+For a uniform current density J the drop at the middle of a span P is
+J x 10.8 x r x P^2 / 8, and for a point current I at the middle it is I x r x P / 4.
+Half the specification's limit of 3% (9.45 mV of 0.63 V) is given to this drop. The
+other half covers the M1 to M6 rails and straps (below 0.5 mV at these pitches), the
+vias and the uncertainty in the standard cell power, which is only an estimate until
+the workload run gives activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Case
+     - Load
+     - Drop at P = 24 um
+   * - bank row, 6 mW in 1,404 um2 plus its registers
+     - J = 7 uA/um2
+     - 4.0 mV
+   * - lane buffer pair, 3 mW shared by at least 3 straps of each net, on 3 uA/um2
+       of lane logic
+     - I = 1.6 mA per strap
+     - 7.1 + 1.7 = 8.8 mV
+
+The lane buffer pair sets the pitch at 25 um, and the feed points are placed every
+24 um along every M7 VDD and VSS strap, starting 12 um from the south edge, which puts
+a feed point within 12 um of both ends of every strap of a 257 um outline. The
+expected static drop is therefore below 1.5% per rail, which leaves a factor of two
+for the estimate of the power.
+
+Timing budget
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - period at SS, 0.63 V, 100 C
+     - 888
+   * - setup uncertainty
+     - 27
+   * - clock to output (SDFHx1 into a real load)
+     - about 90
+   * - setup time
+     - about 25
+   * - 5% derate on the remaining 746 ps
+     - about 37
+   * - logic and wire
+     - about 700
+
+About 700 ps of logic and wire remain, roughly 20 gate levels. Long wires cost about
+0.5 ps per um with repeaters, so no path crosses more than about 300 um in one cycle,
+which is why the leg transport has two register stages. The ready pick (a 64-bit
+priority select with its mask), the CRC-32 over 64 bits, the 6-way allocation with its
+multiplexers and the 32-bit bound compares each fit in one cycle. Paths that start at a
+macro take the 10% derate of its typical view. Hold is checked with 8 ps of uncertainty
+at SS and FF. Flops are LVT, and SLVT is used only where timing needs it, for at most
+32% of cells.
+
+Size parameter
+==============
+
+``NUM_BANKS`` is even, from 6 to 10, and planned at 8. Half the banks are tower banks.
+A step holds NUM_BANKS x 256 atoms (1,536 at 6, 2,048 at 8, 2,560 at 10), and each
+region holds half of that. The crossbar, the completion tracker and the scheduler
+scale with the parameter, and the pair rate is stated for 8. ``NUM_BANKS`` is set after
+the first synthesis to bring the placed cell count nearest 50,000, with 8 or 10
+preferred because 6 reduces the capacity. At 10 the bank row is five pairs, 247 um
+wide, and the outline is recomputed. If the count stays far from 50,000 at every
+setting, the planned size is corrected instead, and neither function nor padding is
+changed to reach it.
+
+Verification
+============
+
+The self-checking testbench drives the twelve lanes from a reference model of the
+senders and checks the pair streams against a scoreboard that expects every tower and
+plate atom pair of the configured cells exactly once. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - sustained full link load on all six ports over several steps, four ports
+       sending cells in block order, six ports sending atoms of one cell, cells
+       completing during sweeps, both ready inputs high, activity for power
+   * - ppm
+     - lane clocks at +100 and -100 ppm with 16 words of lane skew, the two lanes of a
+       port at one frequency, no buffer overflow or underflow
+   * - resets
+     - each reset alone and together at its minimum length, in mid-traffic and in
+       each cycle of a record transfer and of a transfer between clocks, from a random
+       start state, and an access in the first cycle after each reset
+   * - errors
+     - bit errors in data, flags and CRC shares, lost markers, a lane losing lock,
+       deskew restarts in mid-packet, a lost configuration packet
+   * - capacity
+     - regions at exactly NUM_BANKS/2 x 256 atoms and one atom over, records outside
+       both boxes and for complete cells
+   * - steps
+     - configuration before and after ``step_start``, ``step_start`` late and during a
+       running step, a neighbor far ahead of the others, refused commits
+   * - backpressure
+     - random ready patterns on both streams, ``region_done`` only after the last
+       transfer
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Figure
+     - Definition
+     - Target
+   * - ``record_rate``
+     - records written per port per cycle at full link load
+     - 0.4995
+   * - ``pair_rate``
+     - pairs transferred divided by the cycles from the first to the last transfer,
+       after every import has finished, both ready inputs high
+     - at least 0.99
+   * - ``completion_cycles``
+     - largest count of cycles from a cell's last bank write to the first read of a
+       pair that holds it, with the scheduler idle and no bank conflict
+     - at most 5
+
+Two Murphi models check the protocols at the smallest size at which requests collide.
+They run outside CI with ``make model``. The port protocol model covers lock, deskew,
+slot framing, CRC drop, the configuration count and the step commit. The pipeline
+model follows the completion tracker and the scheduler cycle by cycle with all their
+sets and only the stalls that this plan states. It has two tower and two plate cells
+of up to two atoms, two banks per region and output buffers of four entries, and the
+crossbar is replaced by a free choice of legal bank writes in each cycle (one per bank,
+the atoms of a cell in slot order). It checks that every pair is sent exactly once and
+in the same order on both streams, that no bank is written and read in one cycle, the
+completion bound, ``region_done`` only after the last transfer, and deadlock. Every
+counterexample becomes a bench case.
+
+The project's own scripts report the insertion delay and skew of every clock, the Gray
+buses, the utilization of the L, the SLVT share, a scan shift simulation through every
+chain and a four-state reset simulation in which no control output is unknown after
+reset. Sign-off covers the rest.
