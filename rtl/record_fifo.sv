@@ -1,0 +1,154 @@
+module record_fifo (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             port_reset,
+  input  logic             half_valid,
+  input  logic             half_second,
+  input  logic [64:0]      half_data,
+  input  logic             half_commit,
+  input  logic             half_rewind,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic             head_commit,
+  output logic             head_parity,
+  output logic             head_count_ok,
+  output logic             head_region,
+  output logic [5:0]       head_cell,
+  output logic [63:0]      head_cell_select,
+  output logic [127:0]     head_data,
+  output logic [1:0]       next_region,
+  output logic [1:0][5:0]  next_cell
+);
+
+  logic [15:0][128:0] entry;
+  logic [64:0]        assembly_data;
+  logic               assembly_valid;
+  logic [4:0]         write_pointer;
+  logic [4:0]         commit_pointer;
+  logic [4:0]         read_pointer;
+  logic [4:0]         read_pointer_next;
+  logic [4:0]         written_pointer;
+  logic               overflow;
+  logic               second_arrives;
+  logic               full;
+  logic               write;
+  logic               overflow_now;
+  logic               void_packet;
+  logic [15:0]        entry_write;
+  logic [128:0]       write_entry;
+  logic [15:0][9:0]   entry_control;
+  logic [9:0]         current_control;
+  logic [9:0]         following_control;
+
+  // reassembly of the two halves
+  assign second_arrives = half_valid && half_second && assembly_valid && !port_reset;
+  assign write_entry = {half_data[63:0], assembly_data};
+
+  always_ff @(posedge clk) begin
+    if (half_valid && !half_second) begin
+      assembly_data <= half_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || port_reset) begin
+      assembly_valid <= 1'b0;
+    end else if (half_valid) begin
+      assembly_valid <= !half_second;
+    end
+  end
+
+  // write side
+  assign full = (write_pointer - read_pointer) == 5'd16;
+  assign write = second_arrives && !full && !overflow;
+  assign overflow_now = second_arrives && full;
+  assign written_pointer = write_pointer + 5'(write);
+  assign void_packet = overflow || overflow_now;
+
+  for (genvar index = 0; index < 16; index++) begin : g_entry
+    logic         gated_clk;
+    logic [128:0] value;
+
+    assign entry_write[index] = write && write_pointer[3:0] == 4'(index);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[index]),
+      .test_enable (1'b0),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= write_entry;
+    end
+
+    assign entry[index] = value;
+  end
+
+  // packet strobes, the overflowed packet is voided by its own commit
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      commit_pointer <= '0;
+      overflow <= 1'b0;
+    end else if (port_reset) begin
+      write_pointer <= commit_pointer;
+      overflow <= 1'b0;
+    end else if (half_rewind || (half_commit && void_packet)) begin
+      write_pointer <= commit_pointer;
+      overflow <= 1'b0;
+    end else if (half_commit) begin
+      write_pointer <= written_pointer;
+      commit_pointer <= written_pointer;
+      overflow <= 1'b0;
+    end else begin
+      write_pointer <= written_pointer;
+      overflow <= void_packet;
+    end
+  end
+
+  // read side
+  assign read_pointer_next = read_pointer + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+    end else if (pop) begin
+      read_pointer <= read_pointer_next;
+    end
+  end
+
+  // head decode. The current and the following entry are both decoded, so pop only selects
+  // between them. A committed entry reaches the head one cycle after its commit, which keeps
+  // the head away from an entry that is still being written.
+  for (genvar index = 0; index < 16; index++) begin : g_control
+    assign entry_control[index] = {entry[index][128:121], entry[index][1:0]};
+  end
+
+  assign current_control = entry_control[read_pointer[3:0]];
+  assign following_control = entry_control[read_pointer_next[3:0]];
+  assign head_data = entry[read_pointer[3:0]][127:0];
+  assign next_region = {following_control[8], current_control[8]};
+  assign next_cell = {following_control[7:2], current_control[7:2]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= read_pointer_next != commit_pointer;
+    end else begin
+      head_valid <= read_pointer != commit_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      {head_commit, head_region, head_cell, head_count_ok, head_parity} <= following_control;
+      head_cell_select <= 64'd1 << following_control[7:2];
+    end else begin
+      {head_commit, head_region, head_cell, head_count_ok, head_parity} <= current_control;
+      head_cell_select <= 64'd1 << current_control[7:2];
+    end
+  end
+
+endmodule

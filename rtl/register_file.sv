@@ -1,0 +1,376 @@
+module register_file
+  import moorea_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [5:0]       config_write,
+  input  logic [5:0][7:0]  config_address,
+  input  logic [5:0][31:0] config_data,
+  input  logic             step_start,
+  input  logic [5:0]       port_committed,
+  input  logic             region_done,
+  output logic             step_activate,
+  output logic             expected_parity,
+  output region_config_t   active_config,
+  output logic [63:0][10:0] cell_expected,
+  output logic [63:0][9:0]  cell_base
+);
+
+  localparam int K = NUM_BANKS / 2;
+  localparam int CAPACITY = K * 256;
+
+  // write capture, the config buses come down the leg from the ports
+  logic [5:0]       write_q;
+  logic [5:0][7:0]  address_q;
+  logic [5:0][31:0] data_q;
+  logic             any_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_q <= '0;
+    end else begin
+      write_q <= config_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_q <= config_address;
+    data_q <= config_data;
+  end
+
+  assign any_write = |write_q;
+
+  // write select, the highest port wins on one register
+  logic [14:0]       word_write;
+  logic [14:0][31:0] word_data;
+  logic [4:0]        field_write;
+  logic [4:0][31:0]  field_data;
+  logic [63:0]       expected_write;
+  logic [63:0][10:0] expected_data;
+
+  function automatic logic [7:0] word_address(input int index);
+    if (index < 6) begin
+      return ADDR_TOWER_BOX + 8'(index);
+    end else if (index < 12) begin
+      return ADDR_PLATE_BOX + 8'(index - 6);
+    end else begin
+      return ADDR_ORIGIN + 8'(index - 12);
+    end
+  endfunction
+
+  always_comb begin
+    for (int w = 0; w < 15; w++) begin
+      word_write[w] = 1'b0;
+      word_data[w] = '0;
+      for (int p = 0; p < 6; p++) begin
+        if (write_q[p] && address_q[p] == word_address(w)) begin
+          word_write[w] = 1'b1;
+          word_data[w] = data_q[p];
+        end
+      end
+    end
+
+    for (int f = 0; f < 5; f++) begin
+      field_write[f] = 1'b0;
+      field_data[f] = '0;
+      for (int p = 0; p < 6; p++) begin
+        if (write_q[p] && address_q[p] == ADDR_CELL_SHIFT + 8'(f)) begin
+          field_write[f] = 1'b1;
+          field_data[f] = data_q[p];
+        end
+      end
+    end
+
+    for (int c = 0; c < 64; c++) begin
+      expected_write[c] = 1'b0;
+      expected_data[c] = '0;
+      for (int p = 0; p < 6; p++) begin
+        if (write_q[p] && address_q[p] == ADDR_EXPECTED + 8'(c)) begin
+          expected_write[c] = 1'b1;
+          expected_data[c] = data_q[p][10:0];
+        end
+      end
+    end
+  end
+
+  // shadow registers, one clock gate per word and per cell
+  logic [14:0][31:0] shadow_word;
+  logic [4:0]        shadow_cell_shift;
+  logic [6:0]        shadow_tower_cells;
+  logic [3:0]        shadow_plate_nx;
+  logic [3:0]        shadow_plate_ny;
+  logic [5:0]        shadow_port_mask;
+  logic [63:0][10:0] shadow_expected;
+  logic [63:0][9:0]  shadow_base;
+
+  for (genvar w = 0; w < 15; w++) begin : g_word
+    logic        gated_clk;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_write[w] || reset),
+      .test_enable (1'b0),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        value <= '0;
+      end else begin
+        value <= word_data[w];
+      end
+    end
+
+    assign shadow_word[w] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shadow_cell_shift <= '0;
+      shadow_tower_cells <= '0;
+      shadow_plate_nx <= '0;
+      shadow_plate_ny <= '0;
+      shadow_port_mask <= '0;
+    end else begin
+      if (field_write[0]) begin
+        shadow_cell_shift <= field_data[0][4:0];
+      end
+      if (field_write[1]) begin
+        shadow_tower_cells <= field_data[1][6:0];
+      end
+      if (field_write[2]) begin
+        shadow_plate_nx <= field_data[2][3:0];
+      end
+      if (field_write[3]) begin
+        shadow_plate_ny <= field_data[3][3:0];
+      end
+      if (field_write[4]) begin
+        shadow_port_mask <= field_data[4][5:0];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 64; c++) begin : g_expected
+    logic        gated_clk;
+    logic [10:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (expected_write[c] || reset),
+      .test_enable (1'b0),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        value <= '0;
+      end else begin
+        value <= expected_data[c];
+      end
+    end
+
+    assign shadow_expected[c] = value;
+  end
+
+  // base recomputation, four cells per cycle in two stages (read, sum). Any write, or a
+  // reset, clears the totals and restarts it from cell 0.
+  logic             read_busy;
+  logic [3:0]       read_group;
+  logic             sum_valid;
+  logic [3:0]       sum_group;
+  logic [3:0][10:0] sum_expected;
+  logic [3:0]       sum_tower;
+  logic [16:0]      tower_total;
+  logic [16:0]      plate_total;
+  logic             recompute_done;
+  logic             config_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset || any_write) begin
+      read_busy <= 1'b1;
+      read_group <= '0;
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= read_busy;
+      if (read_busy) begin
+        read_group <= read_group + 4'd1;
+        read_busy <= read_group != 4'd15;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_group <= read_group;
+    for (int k = 0; k < 4; k++) begin
+      sum_expected[k] <= shadow_expected[4 * read_group + k];
+      sum_tower[k] <= 7'({read_group, 2'(k)}) < shadow_tower_cells;
+    end
+  end
+
+  logic [3:0][16:0] tower_part;
+  logic [3:0][16:0] plate_part;
+  logic [3:0][16:0] group_base;
+  logic [16:0]      tower_end;
+  logic [16:0]      plate_end;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      tower_part[k] = sum_tower[k] ? 17'(sum_expected[k]) : '0;
+      plate_part[k] = sum_tower[k] ? '0 : 17'(sum_expected[k]);
+    end
+
+    group_base[0] = sum_tower[0] ? tower_total : plate_total;
+    group_base[1] = sum_tower[1] ? tower_total + tower_part[0] : plate_total + plate_part[0];
+    group_base[2] = sum_tower[2] ? tower_total + tower_part[0] + tower_part[1] : plate_total + plate_part[0] + plate_part[1];
+    group_base[3] = sum_tower[3] ? tower_total + tower_part[0] + tower_part[1] + tower_part[2] : plate_total + plate_part[0] + plate_part[1] + plate_part[2];
+    tower_end = tower_total + tower_part[0] + tower_part[1] + tower_part[2] + tower_part[3];
+    plate_end = plate_total + plate_part[0] + plate_part[1] + plate_part[2] + plate_part[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || any_write) begin
+      tower_total <= '0;
+      plate_total <= '0;
+    end else if (sum_valid) begin
+      tower_total <= tower_end;
+      plate_total <= plate_end;
+    end
+  end
+
+  // a base above the region fits only when the configuration is refused, so ten bits are kept
+  for (genvar g = 0; g < 16; g++) begin : g_base
+    logic            gated_clk;
+    logic [3:0][9:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((sum_valid && sum_group == 4'(g)) || reset),
+      .test_enable (1'b0),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      for (int k = 0; k < 4; k++) begin
+        if (reset) begin
+          value[k] <= '0;
+        end else begin
+          value[k] <= group_base[k][9:0];
+        end
+      end
+    end
+
+    assign shadow_base[4 * g +: 4] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || any_write) begin
+      recompute_done <= 1'b0;
+      config_ready <= 1'b0;
+    end else begin
+      if (sum_valid && sum_group == 4'd15) begin
+        recompute_done <= 1'b1;
+      end
+      config_ready <= recompute_done && tower_total <= 17'(CAPACITY) && plate_total <= 17'(CAPACITY);
+    end
+  end
+
+  // step control
+  logic step_start_q;
+  logic start_pending;
+  logic all_committed;
+  logic activate;
+
+  assign all_committed = &(port_committed | ~shadow_port_mask);
+
+  // no write may land in the cycle before activation, so that the copied shadow matches
+  // the configuration that config_ready covers
+  assign activate = start_pending && config_ready && !any_write && all_committed && !step_activate;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_start_q <= 1'b0;
+      start_pending <= 1'b0;
+      step_activate <= 1'b0;
+      expected_parity <= 1'b0;
+    end else begin
+      step_start_q <= step_start;
+      step_activate <= activate;
+      if (step_activate) begin
+        start_pending <= 1'b0;
+      end else if (step_start_q && region_done) begin
+        start_pending <= 1'b1;
+      end
+      if (step_activate) begin
+        expected_parity <= !expected_parity;
+      end
+    end
+  end
+
+  // active registers, copied from the shadow at activation
+  function automatic box_t make_box(input logic [5:0][31:0] words);
+    box_t box;
+    box.x_min = words[0];
+    box.x_max = words[1];
+    box.y_min = words[2];
+    box.y_max = words[3];
+    box.z_min = words[4];
+    box.z_max = words[5];
+    return box;
+  endfunction
+
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (step_activate || reset),
+    .test_enable (1'b0),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    if (reset) begin
+      active_config <= '0;
+    end else begin
+      active_config.tower_box <= make_box(shadow_word[5:0]);
+      active_config.plate_box <= make_box(shadow_word[11:6]);
+      active_config.origin_x <= shadow_word[12];
+      active_config.origin_y <= shadow_word[13];
+      active_config.origin_z <= shadow_word[14];
+      active_config.cell_shift <= shadow_cell_shift;
+      active_config.tower_cells <= shadow_tower_cells;
+      active_config.plate_nx <= shadow_plate_nx;
+      active_config.plate_ny <= shadow_plate_ny;
+      active_config.port_mask <= shadow_port_mask;
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_active_cells
+    logic             gated_clk;
+    logic [7:0][10:0] expected_value;
+    logic [7:0][9:0]  base_value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (step_activate || reset),
+      .test_enable (1'b0),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        expected_value <= '0;
+        base_value <= '0;
+      end else begin
+        expected_value <= shadow_expected[8 * g +: 8];
+        base_value <= shadow_base[8 * g +: 8];
+      end
+    end
+
+    assign cell_expected[8 * g +: 8] = expected_value;
+    assign cell_base[8 * g +: 8] = base_value;
+  end
+
+endmodule
