@@ -1,0 +1,1391 @@
+`timescale 1ns / 1ps
+
+module moorea_imp_tb;
+
+  import moorea_link_pkg::*;
+  import moorea_ref_model_pkg::*;
+  import moorea_pair_monitor_pkg::*;
+
+  localparam int NUM_LANES = 12;
+
+  // latencies from the ports manual
+  localparam int READ_TO_PINS_CYCLES = 2;
+  localparam int DONE_AFTER_TRANSFER_CYCLES = 2;
+  localparam int START_TO_FALL_CYCLES = 4;
+  localparam int RESET_RELEASE_EDGES = 2;
+  localparam int MIN_RESET_CYCLES = 4;
+
+  // cycles from the rx_clk edge that samples a packet's last lane word to the bank write
+  // of its last atom, with rx and core clocks in phase; the ports manual does not state
+  // it yet, and at 0 the completion figure is the whole pin latency less the read path
+  localparam int FRONT_LATENCY_CYCLES = 0;
+
+  // after a single lane reset the partner lane can overflow while it holds its marker,
+  // so the port is only sure to be aligned after the third marker that follows
+  localparam int LANE_RECOVERY_MARKERS = 3;
+
+  // after a lane loses lock by overflow both lanes of the port relock one after the
+  // other, and the port was seen aligned again only within six markers
+  localparam int LOCK_RECOVERY_MARKERS = 6;
+
+  localparam logic [31:0] ORIGIN_X = 32'h1000_0000;
+  localparam logic [31:0] ORIGIN_Y = 32'h2000_0000;
+  localparam logic [31:0] ORIGIN_Z = 32'h3000_0000;
+  localparam int POISON_INDEX = 16'h8000;
+  localparam int FILLER_INDEX = 16'hC000;
+
+  // pins
+
+  logic                 core_clk = 0;
+  logic                 core_rst_n = 0;
+  logic                 step_start = 0;
+  logic                 pair_tower_ready = 0;
+  logic                 pair_plate_ready = 0;
+  wire                  region_done;
+  wire  [127:0]         pair_tower_data;
+  wire                  pair_tower_valid;
+  wire  [127:0]         pair_plate_data;
+  wire                  pair_plate_valid;
+  wire  [NUM_LANES-1:0] rx_clk;
+  logic [NUM_LANES-1:0] rx_rst_n = '0;
+  logic [NUM_LANES-1:0] rx_valid = '0;
+  logic [31:0]          rx_data [NUM_LANES];
+  logic                 scan_clk = 0;
+  logic                 scan_mode = 0;
+  logic                 scan_enable = 0;
+  logic [23:0]          scan_in = '0;
+  wire  [23:0]          scan_out;
+
+  moorea_imp dut (
+    .rx_clk_0 (rx_clk[0]), .rx_rst_n_0 (rx_rst_n[0]), .rx_valid_0 (rx_valid[0]), .rx_data_0 (rx_data[0]),
+    .rx_clk_1 (rx_clk[1]), .rx_rst_n_1 (rx_rst_n[1]), .rx_valid_1 (rx_valid[1]), .rx_data_1 (rx_data[1]),
+    .rx_clk_2 (rx_clk[2]), .rx_rst_n_2 (rx_rst_n[2]), .rx_valid_2 (rx_valid[2]), .rx_data_2 (rx_data[2]),
+    .rx_clk_3 (rx_clk[3]), .rx_rst_n_3 (rx_rst_n[3]), .rx_valid_3 (rx_valid[3]), .rx_data_3 (rx_data[3]),
+    .rx_clk_4 (rx_clk[4]), .rx_rst_n_4 (rx_rst_n[4]), .rx_valid_4 (rx_valid[4]), .rx_data_4 (rx_data[4]),
+    .rx_clk_5 (rx_clk[5]), .rx_rst_n_5 (rx_rst_n[5]), .rx_valid_5 (rx_valid[5]), .rx_data_5 (rx_data[5]),
+    .rx_clk_6 (rx_clk[6]), .rx_rst_n_6 (rx_rst_n[6]), .rx_valid_6 (rx_valid[6]), .rx_data_6 (rx_data[6]),
+    .rx_clk_7 (rx_clk[7]), .rx_rst_n_7 (rx_rst_n[7]), .rx_valid_7 (rx_valid[7]), .rx_data_7 (rx_data[7]),
+    .rx_clk_8 (rx_clk[8]), .rx_rst_n_8 (rx_rst_n[8]), .rx_valid_8 (rx_valid[8]), .rx_data_8 (rx_data[8]),
+    .rx_clk_9 (rx_clk[9]), .rx_rst_n_9 (rx_rst_n[9]), .rx_valid_9 (rx_valid[9]), .rx_data_9 (rx_data[9]),
+    .rx_clk_10 (rx_clk[10]), .rx_rst_n_10 (rx_rst_n[10]), .rx_valid_10 (rx_valid[10]), .rx_data_10 (rx_data[10]),
+    .rx_clk_11 (rx_clk[11]), .rx_rst_n_11 (rx_rst_n[11]), .rx_valid_11 (rx_valid[11]), .rx_data_11 (rx_data[11]),
+    .core_clk (core_clk),
+    .core_rst_n (core_rst_n),
+    .step_start (step_start),
+    .region_done (region_done),
+    .pair_tower_data (pair_tower_data),
+    .pair_tower_valid (pair_tower_valid),
+    .pair_tower_ready (pair_tower_ready),
+    .pair_plate_data (pair_plate_data),
+    .pair_plate_valid (pair_plate_valid),
+    .pair_plate_ready (pair_plate_ready),
+    .scan_clk (scan_clk),
+    .scan_mode (scan_mode),
+    .scan_enable (scan_enable),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // bench state
+
+  real             period_ns = 0.888;
+  string           test_name = "workload";
+  int              seed = 1;
+  int              ppm = 0;
+  bench_random     random = new(1);
+  moorea_ref_model model = new();
+  pair_monitor     monitor = new(model);
+  link_sender      sender [6];
+
+  longint          cycle = 0;
+  longint          watchdog_cycles = 200000;
+  int              errors = 0;
+
+  // clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) core_clk = 1;
+      #(period_ns / 2.0) core_clk = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: no end after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // lane clocks follow core_clk through a gate, or run free at their own period
+  logic [NUM_LANES-1:0] lane_run = '0;
+  logic [NUM_LANES-1:0] lane_gate = '0;
+  logic [NUM_LANES-1:0] lane_hold = '0;
+  logic [NUM_LANES-1:0] free_clk = '0;
+  bit                   free_mode = 0;
+  int                   lane_mute [NUM_LANES];
+  longint               lane_half_fs [NUM_LANES];
+  longint               lane_phase_ps [NUM_LANES];
+  longint               port_restart_at [6];
+  int                   port_skew [6];
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    assign rx_clk[lane] = free_mode ? free_clk[lane] : (core_clk & lane_gate[lane]);
+
+    initial begin
+      longint elapsed_fs;
+      longint elapsed_ps;
+      longint step_ps;
+      elapsed_fs = 0;
+      elapsed_ps = 0;
+      wait (free_mode && lane_run[lane]);
+      if (lane_phase_ps[lane] > 0) #(real'(lane_phase_ps[lane]) / 1000.0);
+      forever begin
+        wait (free_mode && lane_run[lane]);
+        free_clk[lane] = 1;
+        elapsed_fs += lane_half_fs[lane];
+        step_ps = elapsed_fs / 1000 - elapsed_ps;
+        elapsed_ps += step_ps;
+        #(real'(step_ps) / 1000.0);
+        free_clk[lane] = 0;
+        if (lane_run[lane]) drive_lane(lane);
+        elapsed_fs += lane_half_fs[lane];
+        step_ps = elapsed_fs / 1000 - elapsed_ps;
+        elapsed_ps += step_ps;
+        #(real'(step_ps) / 1000.0);
+      end
+    end
+  end
+
+  function automatic void drive_lane(int lane);
+    if (lane_mute[lane] > 0) begin
+      lane_mute[lane]--;
+      rx_valid[lane] = 1;
+      rx_data[lane] = random.word();
+    end else if (lane_hold[lane]) begin
+      rx_valid[lane] = 0;
+      rx_data[lane] = random.word();
+    end else begin
+      rx_data[lane] = sender[lane / 2].pull(lane % 2, cycle);
+      rx_valid[lane] = 1;
+    end
+  endfunction
+
+  // core side, sampled half a cycle after each rising edge
+
+  int      ready_percent_tower = 100;
+  int      ready_percent_plate = 100;
+  int      reset_low_cycles = 0;
+  int      reset_high_cycles = 0;
+  bit      core_live = 0;
+  logic    done_seen = 1;
+  bit      activation_allowed = 0;
+  longint  fall_due = -1;
+  longint  done_due = -1;
+  longint  activation_cycle = 0;
+  longint  done_cycle = 0;
+  longint  valid_watch_from = -1;
+  longint  first_valid_cycle = -1;
+
+  always @(negedge core_clk) begin
+    core_side();
+    if (!free_mode) begin
+      for (int port = 0; port < 6; port++) begin
+        if (port_restart_at[port] >= 0 && cycle >= port_restart_at[port]) begin
+          sender[port].restart(port_skew[port]);
+          port_restart_at[port] = -1;
+        end
+      end
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        lane_gate[lane] = lane_run[lane];
+        if (lane_run[lane]) drive_lane(lane);
+      end
+    end
+    if (errors + model.errors + monitor.errors() != 0) finish_run();
+  end
+
+  function automatic void core_side();
+    bit tower_ready;
+    bit plate_ready;
+
+    tower_ready = ready_percent_tower >= 100 ? 1'b1 : random.chance(ready_percent_tower);
+    plate_ready = ready_percent_plate >= 100 ? 1'b1 : random.chance(ready_percent_plate);
+    pair_tower_ready = tower_ready;
+    pair_plate_ready = plate_ready;
+
+    // reset tracking
+    if (core_rst_n !== 1'b1) begin
+      reset_low_cycles++;
+      reset_high_cycles = 0;
+      core_live = 0;
+      if (reset_low_cycles >= 2 && (pair_tower_valid !== 1'b0 || pair_plate_valid !== 1'b0))
+        fail("pair valid is not 0 during core reset");
+      return;
+    end
+    reset_high_cycles++;
+    if (reset_high_cycles == 1 && reset_low_cycles >= MIN_RESET_CYCLES && region_done !== 1'b1)
+      fail("region_done is not 1 at the end of a core reset");
+    if (reset_high_cycles == 1) reset_low_cycles = 0;
+    if (!core_live) begin
+      if (reset_high_cycles <= RESET_RELEASE_EDGES) return;
+      core_live = 1;
+      done_seen = 1;
+      monitor.tower.clear();
+      monitor.plate.clear();
+    end
+
+    // pair streams
+    monitor.sample(cycle + 1, pair_tower_valid, tower_ready, pair_tower_data,
+                   pair_plate_valid, plate_ready, pair_plate_data);
+    // cells without atoms are still being picked shortly after activation
+    if (model.step_running && model.pairs_expected != 0 && model.all_pairs_seen() && done_due < 0 &&
+        cycle > activation_cycle + 200)
+      done_due = cycle + DONE_AFTER_TRANSFER_CYCLES;
+    if (valid_watch_from >= 0 && first_valid_cycle < 0 && cycle >= valid_watch_from &&
+        pair_tower_valid === 1'b1)
+      first_valid_cycle = cycle;
+
+    // step barrier
+    if (region_done !== 1'b0 && region_done !== 1'b1) begin
+      fail("region_done is unknown");
+      return;
+    end
+    if (done_seen && region_done == 1'b0) begin
+      if (!activation_allowed) fail("step activated although a condition of activation is missing");
+      if (fall_due >= 0 && cycle != fall_due)
+        fail($sformatf("region_done fell in cycle %0d, expected %0d", cycle, fall_due));
+      model.activate();
+      for (int port = 0; port < 6; port++) sender[port].parity ^= 1'b1;
+      activation_cycle = cycle;
+      activation_allowed = 0;
+      fall_due = -1;
+      done_due = -1;
+    end else if (fall_due >= 0 && cycle >= fall_due && region_done == 1'b1) begin
+      fail($sformatf("region_done still 1 in cycle %0d after step_start", cycle));
+      fall_due = -1;
+    end
+    if (!done_seen && region_done == 1'b1) begin
+      if (!model.step_running) begin
+        fail("region_done rose outside a step");
+      end else begin
+        if (!monitor.empty()) fail("region_done rose while one stream was a transfer ahead of the other");
+        model.check_step_end();
+      end
+      if (done_due >= 0 && cycle != done_due)
+        fail($sformatf("region_done rose in cycle %0d, expected %0d", cycle, done_due));
+      done_cycle = cycle;
+      done_due = -1;
+    end else if (done_due >= 0 && cycle >= done_due && region_done == 1'b0) begin
+      fail($sformatf("region_done still 0 in cycle %0d after the last transfer", cycle));
+      done_due = -1;
+    end
+    if (region_done == 1'b1 && (pair_tower_valid === 1'b1 || pair_plate_valid === 1'b1))
+      fail("pair valid while region_done is 1");
+    done_seen = region_done;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void finish_run();
+    $display("BENCH FAIL %s: %0d bench, %0d model and %0d stream errors",
+             test_name, errors, model.errors, monitor.errors());
+    $finish;
+  endfunction
+
+  // waiting
+
+  task automatic wait_cycles(longint count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_activation(longint timeout, string what);
+    int count_before;
+    longint limit;
+    count_before = model.steps_activated;
+    activation_allowed = 1;
+    limit = cycle + timeout;
+    while (model.steps_activated == count_before) begin
+      if (cycle > limit) begin
+        fail($sformatf("no activation after %0d cycles: %s", timeout, what));
+        return;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic expect_no_activation(longint duration);
+    activation_allowed = 0;
+    wait_cycles(duration);
+    if (region_done !== 1'b1) fail("step activated although a condition of activation is missing");
+  endtask
+
+  task automatic wait_step_done(longint timeout, string what);
+    longint limit;
+    limit = cycle + timeout;
+    while (model.step_running) begin
+      if (cycle > limit) begin
+        fail($sformatf("step not done after %0d cycles (%0d of %0d pairs): %s; cells in no pair:%s",
+                       timeout, model.pairs_checked, model.pairs_expected, what, model.cells_not_seen()));
+        return;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_senders(logic [5:0] ports, int extra_words);
+    bit busy;
+    do begin
+      @(negedge core_clk);
+      busy = 0;
+      for (int port = 0; port < 6; port++)
+        if (ports[port] && sender[port].busy()) busy = 1;
+    end while (busy);
+    wait_cycles(extra_words + 20);
+  endtask
+
+  task automatic wait_link_up(logic [5:0] ports);
+    bit down;
+    do begin
+      @(negedge core_clk);
+      down = 0;
+      for (int port = 0; port < 6; port++)
+        if (ports[port] && !sender[port].link_up()) down = 1;
+    end while (down);
+  endtask
+
+  task automatic wait_frames(int port, int count);
+    int target;
+    target = sender[port].frames_started + count;
+    while (sender[port].frames_started < target) @(negedge core_clk);
+  endtask
+
+  // resets and links
+
+  task automatic pulse_step_start(bit exact);
+    @(negedge core_clk);
+    step_start = 1;
+    if (exact) fall_due = cycle + START_TO_FALL_CYCLES;
+    @(negedge core_clk);
+    step_start = 0;
+  endtask
+
+  // hold resets low, then release them at a falling edge; lanes that run restart their
+  // frames so that the word sampled at the edge that ends the reset is the first one
+  task automatic apply_reset(bit core, logic [NUM_LANES-1:0] lanes, int length);
+    logic [5:0] ports;
+    @(negedge core_clk);
+    if (core) core_rst_n = 0;
+    rx_rst_n &= ~lanes;
+    ports = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (lanes[lane] || core) ports[lane / 2] = 1;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (ports[lane / 2]) lane_mute[lane] = 1000000;
+    if (core) begin
+      model.reset_registers();
+      for (int port = 0; port < 6; port++) begin
+        sender[port].parity = 0;
+        sender[port].config_since_commit = 0;
+        sender[port].forget_packets();
+      end
+      monitor.tower_queue.delete();
+      monitor.plate_queue.delete();
+      activation_allowed = 0;
+      fall_due = -1;
+      done_due = -1;
+    end
+    wait_cycles(length);
+    if (core) core_rst_n = 1;
+    rx_rst_n |= lanes;
+    for (int port = 0; port < 6; port++)
+      if (ports[port]) begin
+        lane_mute[2 * port] = 0;
+        lane_mute[2 * port + 1] = 0;
+        sender[port].frames_started = 0;
+        port_restart_at[port] = cycle + RESET_RELEASE_EDGES - 1;
+      end
+  endtask
+
+  task automatic start_links(logic [5:0] ports);
+    for (int port = 0; port < 6; port++)
+      if (ports[port]) begin
+        sender[port].restart(port_skew[port]);
+        port_restart_at[port] = -1;
+        lane_run[2 * port] = 1;
+        lane_run[2 * port + 1] = 1;
+      end
+    wait_link_up(ports);
+  endtask
+
+  // lanes that were stopped stay locked and go on with their frames
+  task automatic resume_links(logic [5:0] ports);
+    for (int port = 0; port < 6; port++)
+      if (ports[port]) begin
+        lane_run[2 * port] = 1;
+        lane_run[2 * port + 1] = 1;
+      end
+    wait_cycles(4);
+  endtask
+
+  task automatic stop_links();
+    lane_run = '0;
+    @(negedge core_clk);
+  endtask
+
+  // configuration
+
+  int         tower_cells;
+  int         plate_nx;
+  int         plate_ny;
+  int         cell_shift;
+  int         cell_count [64];
+  logic [5:0] port_mask;
+  int         next_index;
+  int         next_poison;
+  int         next_probe;
+
+  function automatic void set_grid(int towers, int columns, int rows);
+    tower_cells = towers;
+    plate_nx = columns;
+    plate_ny = rows;
+    cell_shift = 16;
+    port_mask = 6'h3F;
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = 0;
+  endfunction
+
+  function automatic logic [31:0] edge_length();
+    return 32'd1 << cell_shift;
+  endfunction
+
+  // the tower column stands on half of plate cell (3, 1) and crosses the plate slab at
+  // tower cell 5, so both boxes overlap and tower priority is exercised
+  function automatic void register_values(ref logic [7:0] address [$], ref logic [31:0] value [$]);
+    logic [31:0] unit;
+    unit = edge_length();
+    address.delete();
+    value.delete();
+    address.push_back(8'h00); value.push_back(ORIGIN_X + 3 * unit);
+    address.push_back(8'h01); value.push_back(ORIGIN_X + 3 * unit + unit / 2 - 1);
+    address.push_back(8'h02); value.push_back(ORIGIN_Y + unit);
+    address.push_back(8'h03); value.push_back(ORIGIN_Y + 2 * unit - 1);
+    address.push_back(8'h04); value.push_back(ORIGIN_Z);
+    address.push_back(8'h05); value.push_back(ORIGIN_Z + tower_cells * unit - 1);
+    address.push_back(8'h08); value.push_back(ORIGIN_X);
+    address.push_back(8'h09); value.push_back(ORIGIN_X + plate_nx * unit - 1);
+    address.push_back(8'h0A); value.push_back(ORIGIN_Y);
+    address.push_back(8'h0B); value.push_back(ORIGIN_Y + plate_ny * unit - 1);
+    address.push_back(8'h0C); value.push_back(ORIGIN_Z + 5 * unit);
+    address.push_back(8'h0D); value.push_back(ORIGIN_Z + 6 * unit - 1);
+    address.push_back(ADDR_ORIGIN_X); value.push_back(ORIGIN_X);
+    address.push_back(ADDR_ORIGIN_Y); value.push_back(ORIGIN_Y);
+    address.push_back(ADDR_ORIGIN_Z); value.push_back(ORIGIN_Z);
+    address.push_back(ADDR_CELL_SHIFT); value.push_back(cell_shift);
+    address.push_back(ADDR_TOWER_CELLS); value.push_back(tower_cells);
+    address.push_back(ADDR_PLATE_NX); value.push_back(plate_nx);
+    address.push_back(ADDR_PLATE_NY); value.push_back(plate_ny);
+    address.push_back(ADDR_PORT_MASK); value.push_back(port_mask);
+    for (int cell_id = 0; cell_id < 64; cell_id++) begin
+      address.push_back(ADDR_EXPECTED + cell_id);
+      value.push_back(cell_count[cell_id]);
+    end
+  endfunction
+
+  // config packets for every register that differs from the model's shadow copy;
+  // a packet numbered in bad_packet goes out with a data bit flipped and is not applied
+  function automatic int send_config(int port, int bad_packet, ref packet_t bad_copy);
+    logic [7:0] address [$];
+    logic [31:0] value [$];
+    slot_t slots [$];
+    int probes [$];
+    int packets;
+    packet_t packet;
+    register_values(address, value);
+    packets = 0;
+    for (int index = 0; index < address.size(); index++) begin
+      if (model.shadow[address[index]] !== (value[index] & model.register_mask(address[index])))
+        slots.push_back(config_slot(address[index], value[index]));
+      if (slots.size() == PACKET_SLOTS || (index == address.size() - 1 && slots.size() != 0)) begin
+        packet = sender[port].make_packet(slots, probes);
+        if (packets == bad_packet) begin
+          bad_copy = packet;
+          packet.error_mask[1][7] = 1'b1;
+        end else begin
+          foreach (slots[slot]) model.write_register(slots[slot][39:32], slots[slot][31:0]);
+        end
+        sender[port].send_packet(packet);
+        packets++;
+        slots.delete();
+      end
+    end
+    return packets;
+  endfunction
+
+  function automatic void apply_config_packet(packet_t packet);
+    for (int slot = 0; slot < PACKET_SLOTS; slot++)
+      if (packet.slot[slot][127:126] == KIND_CONFIG)
+        model.write_register(packet.slot[slot][39:32], packet.slot[slot][31:0]);
+  endfunction
+
+  function automatic void resend_register(int port, logic [7:0] address);
+    slot_t slots [$];
+    int probes [$];
+    slots.push_back(config_slot(address, model.shadow[address]));
+    sender[port].send_packet(sender[port].make_packet(slots, probes));
+  endfunction
+
+  function automatic void send_commits(logic [5:0] ports);
+    for (int port = 0; port < 6; port++)
+      if (ports[port]) sender[port].send_commit(0);
+  endfunction
+
+  // with no port in the mask a step_start alone starts a step, so it waits for the
+  // configuration packets to be applied
+  task automatic wait_config_landed(int port);
+    while (sender[port].busy()) @(negedge core_clk);
+    wait_cycles(100);
+  endtask
+
+  // configure, commit, start and wait for the barrier
+  task automatic open_step(int config_port, logic [5:0] commit_ports, string what);
+    packet_t unused;
+    bit empty_mask;
+    empty_mask = model.port_mask() == 0;
+    void'(send_config(config_port, -1, unused));
+    send_commits(commit_ports);
+    if (empty_mask) wait_config_landed(config_port);
+    pulse_step_start(0);
+    wait_activation(4000, what);
+    next_index = 0;
+  endtask
+
+  // atoms
+
+  function automatic slot_t place_atom(int cell_id, int index);
+    logic [31:0] unit;
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] z;
+    int column;
+    int row;
+    slot_t slot;
+    unit = edge_length();
+    if (cell_id < tower_cells) begin
+      x = ORIGIN_X + 3 * unit + random.below(unit / 2);
+      y = ORIGIN_Y + unit + random.below(unit);
+      z = ORIGIN_Z + cell_id * unit + random.below(unit);
+    end else begin
+      column = (cell_id - tower_cells) % plate_nx;
+      row = (cell_id - tower_cells) / plate_nx;
+      x = ORIGIN_X + column * unit + random.below(unit);
+      y = ORIGIN_Y + row * unit + random.below(unit);
+      z = ORIGIN_Z + 5 * unit + random.below(unit);
+      if (column == 3 && row == 1) x = ORIGIN_X + 3 * unit + unit / 2 + random.below(unit / 2);
+    end
+    slot = atom_slot(x, y, z, 16'(index), 9'(random.below(512)));
+    if (model.classify(slot) != cell_id) fail($sformatf("bench placed an atom outside cell %0d", cell_id));
+    return slot;
+  endfunction
+
+  function automatic slot_t new_atom(int cell_id);
+    slot_t slot;
+    slot = place_atom(cell_id, next_index);
+    next_index = (next_index + 1) % POISON_INDEX;
+    return slot;
+  endfunction
+
+  function automatic slot_t outside_atom();
+    slot_t slot;
+    slot = atom_slot(ORIGIN_X - 32'd1000 - random.below(1000), ORIGIN_Y + random.below(1000),
+                     ORIGIN_Z + random.below(1000), 16'(FILLER_INDEX + random.below(16'h3FFF)), 9'd7);
+    if (model.classify(slot) >= 0) fail("bench filler atom falls inside a box");
+    return slot;
+  endfunction
+
+  function automatic void shuffle(ref slot_t atoms [$]);
+    slot_t swap;
+    int other;
+    for (int index = atoms.size() - 1; index > 0; index--) begin
+      other = random.below(index + 1);
+      swap = atoms[index];
+      atoms[index] = atoms[other];
+      atoms[other] = swap;
+    end
+  endfunction
+
+  // registers the atoms with the model and seals them in one packet
+  function automatic packet_t atom_packet(int port, slot_t atoms [$], int last_probe);
+    int probes [$];
+    foreach (atoms[index]) begin
+      void'(model.expect_atom(port, atoms[index]));
+      probes.push_back(index == atoms.size() - 1 ? last_probe : 0);
+    end
+    return sender[port].make_packet(atoms, probes);
+  endfunction
+
+  function automatic packet_t cell_packet(int port, int cell_id, int count, int last_probe);
+    slot_t atoms [$];
+    repeat (count) atoms.push_back(new_atom(cell_id));
+    return atom_packet(port, atoms, last_probe);
+  endfunction
+
+  // atoms of a real cell that must never be stored
+  function automatic packet_t poison_packet(int port, int cell_id);
+    slot_t atoms [$];
+    int probes [$];
+    repeat (PACKET_SLOTS) begin
+      atoms.push_back(place_atom(cell_id, POISON_INDEX + next_poison));
+      next_poison = (next_poison + 1) % 16'h4000;
+    end
+    return sender[port].make_packet(atoms, probes);
+  endfunction
+
+  function automatic packet_t filler_packet(int port);
+    slot_t atoms [$];
+    int probes [$];
+    repeat (PACKET_SLOTS) atoms.push_back(outside_atom());
+    return sender[port].make_packet(atoms, probes);
+  endfunction
+
+  // full packets of atoms on one port; the first and last atom slots carry probes
+  function automatic void send_atoms(int port, slot_t atoms [$], int first_probe, int last_probe);
+    slot_t group [$];
+    int probes [$];
+    for (int index = 0; index < atoms.size(); index++) begin
+      void'(model.expect_atom(port, atoms[index]));
+      group.push_back(atoms[index]);
+      probes.push_back(index == 0 ? first_probe : (index == atoms.size() - 1 ? last_probe : 0));
+      if (group.size() == PACKET_SLOTS || index == atoms.size() - 1) begin
+        sender[port].send_packet(sender[port].make_packet(group, probes));
+        group.delete();
+        probes.delete();
+      end
+    end
+  endfunction
+
+  // packets of atoms, each followed by a packet of filler records
+  function automatic void send_mixed(int port, slot_t atoms [$]);
+    slot_t group [$];
+    int probes [$];
+    for (int index = 0; index < atoms.size(); index++) begin
+      void'(model.expect_atom(port, atoms[index]));
+      group.push_back(atoms[index]);
+      if (group.size() == PACKET_SLOTS || index == atoms.size() - 1) begin
+        sender[port].send_packet(sender[port].make_packet(group, probes));
+        sender[port].send_packet(filler_packet(port));
+        group.delete();
+      end
+    end
+  endfunction
+
+  function automatic int take_probe();
+    next_probe++;
+    return next_probe;
+  endfunction
+
+  function automatic longint pin_latency(int probe);
+    longint last;
+    last = -1;
+    for (int port = 0; port < 6; port++)
+      if (sender[port].probe_last.exists(probe)) last = sender[port].probe_last[probe];
+    if (last < 0 || first_valid_cycle < 0) return -1;
+    return first_valid_cycle - (last + 1);
+  endfunction
+
+  // a cell whose last packet arrives with the scheduler idle; returns the cycles from the
+  // rx edge that samples the packet's last word to pair valid at the pins
+  task automatic timed_cell(int port, int cell_id, output longint latency);
+    int probe;
+    probe = take_probe();
+    first_valid_cycle = -1;
+    valid_watch_from = cycle;
+    sender[port].send_packet(cell_packet(port, cell_id, PACKET_SLOTS, probe));
+    while (first_valid_cycle < 0 && cycle < valid_watch_from + 3000) @(negedge core_clk);
+    latency = pin_latency(probe);
+    if (latency < 0) fail($sformatf("no pair for cell %0d after its last packet", cell_id));
+    valid_watch_from = -1;
+  endtask
+
+  // test: workload
+
+  task automatic test_workload();
+    slot_t all [$];
+    port_lists lists = new();
+    real record_rate;
+    real rate;
+    real pair_rate;
+    longint span;
+    longint last_word;
+    longint latency;
+    longint worst;
+    longint started;
+    int plate_cells;
+
+    plate_cells = 32;
+    watchdog_cycles = 1300000;
+    apply_reset(1, '1, 16);
+    start_links(6'h3F);
+
+    void'($value$plusargs("plate_cells=%d", plate_cells));
+    set_grid(32, 8, 4);
+    for (int cell_id = 0; cell_id < 32 + plate_cells; cell_id++) cell_count[cell_id] = 32;
+    open_step(0, 6'h3F, "full step");
+
+    for (int cell_id = 0; cell_id < 32 + plate_cells; cell_id++)
+      for (int atom = 0; atom < 32; atom++) all.push_back(new_atom(cell_id));
+    shuffle(all);
+    foreach (all[index]) lists.slots[index % 6].add(all[index]);
+    for (int port = 0; port < 6; port++) send_atoms(port, lists.slots[port].items, 1000 + port, 2000 + port);
+    wait_senders(6'h3F, 64);
+    stop_links();
+
+    record_rate = 1.0;
+    last_word = 0;
+    for (int port = 0; port < 6; port++) begin
+      span = sender[port].probe_last[2000 + port] - sender[port].probe_first[1000 + port] + 1;
+      rate = real'(lists.slots[port].items.size()) / real'(span);
+      if (rate < record_rate) record_rate = rate;
+      if (sender[port].probe_last[2000 + port] > last_word) last_word = sender[port].probe_last[2000 + port];
+    end
+    monitor.restart_window(last_word + 200);
+    started = cycle;
+    wait_step_done(model.pairs_expected + 20000, "full sweep");
+    pair_rate = monitor.window_rate();
+    $display("full step: %0d pairs in %0d cycles after the import", monitor.window_pairs,
+             monitor.window_last - monitor.window_first + 1);
+
+    // completion with the scheduler idle: towers 0 and 1 and plate 32, one at a time
+    resume_links(6'h3F);
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = 0;
+    cell_count[0] = 8;
+    cell_count[1] = 8;
+    cell_count[32] = 8;
+    open_step(1, 6'h3F, "completion step");
+    sender[0].send_packet(cell_packet(0, 0, 8, 0));
+    wait_cycles(400);
+    timed_cell(1, 32, latency);
+    worst = latency;
+    wait_cycles(400);
+    timed_cell(2, 1, latency);
+    if (latency > worst) worst = latency;
+    wait_step_done(4000, "completion step");
+    stop_links();
+
+    $display("completion: %0d cycles from the last lane word to pair valid", worst);
+    $display("FIGURE record_rate %0.4f", record_rate);
+    $display("FIGURE pair_rate %0.4f", pair_rate);
+    $display("FIGURE completion_cycles %0d", worst - FRONT_LATENCY_CYCLES - READ_TO_PINS_CYCLES);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // test: lane buffers at a frequency offset
+
+  task automatic test_ppm();
+    slot_t all [$];
+    port_lists lists = new();
+    int plate;
+    int first_frames;
+    int skew;
+    longint half_fs;
+
+    skew = 16;
+    watchdog_cycles = 60000;
+    half_fs = longint'(period_ns * 1.0e6 * (1.0 - real'(ppm) * 1.0e-6) / 2.0);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_half_fs[lane] = half_fs;
+      lane_phase_ps[lane] = random.below(int'(period_ns * 1000.0));
+    end
+    void'($value$plusargs("skew=%d", skew));
+    for (int port = 0; port < 6; port++) port_skew[port] = port % 2 == 0 ? skew : -skew;
+    free_mode = 1;
+    apply_reset(1, '1, 16);
+    start_links(6'h3F);
+    first_frames = sender[0].frames_started;
+
+    // the links run at full load with filler records between the atoms, so that each
+    // region takes about half the rate of a port
+    set_grid(32, 8, 4);
+    for (int step = 0; sender[0].frames_started - first_frames < 4; step++) begin
+      for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = cell_id < 32 ? 31 : 0;
+      plate = 32 + (step * 5) % 32;
+      cell_count[plate] = 1;
+      open_step(step % 6, 6'h3F, $sformatf("ppm step %0d", step));
+      all.delete();
+      for (int cell_id = 0; cell_id < 64; cell_id++)
+        for (int atom = 0; atom < cell_count[cell_id]; atom++) all.push_back(new_atom(cell_id));
+      shuffle(all);
+      for (int port = 0; port < 6; port++) lists.slots[port].clear();
+      foreach (all[index]) lists.slots[index % 6].add(all[index]);
+      for (int port = 0; port < 6; port++) send_mixed(port, lists.slots[port].items);
+      wait_step_done(20000, $sformatf("ppm step %0d", step));
+    end
+    if (sender[0].frames_started - first_frames < 4)
+      fail($sformatf("only %0d frames passed", sender[0].frames_started - first_frames));
+    $display("ppm %0d: %0d frames per lane, %0d steps", ppm, sender[0].frames_started - first_frames,
+             model.steps_activated);
+    stop_links();
+  endtask
+
+  // test: resets
+
+  // one lane of every port is reset alone for the minimum length, d cycles after a
+  // victim packet's last word left the pins, with d different for every port, so that
+  // the reset edge sweeps the cycles of a lane word crossing into the core
+  task automatic lane_reset_round(int round, port_lists lists);
+    packet_t victim [6];
+    int probe [6];
+    longint reset_at [6];
+    bit done [6];
+    int recover_frame [6];
+    int lane;
+    int remaining;
+
+    // keep every reset and its release well clear of a marker
+    while (sender[0].position < 200 || sender[0].position > 1200) @(negedge core_clk);
+    for (int port = 0; port < 6; port++) begin
+      probe[port] = take_probe();
+      sender[port].send_packet(filler_packet(port));
+      victim[port] = cell_packet(port, lists.cells[port].take(), 8, probe[port]);
+      repeat (port) sender[port].send_packet(filler_packet(port));
+      sender[port].send_packet(victim[port]);
+      repeat (4) sender[port].send_packet(filler_packet(port));
+      reset_at[port] = -1;
+      done[port] = 0;
+    end
+
+    remaining = 6;
+    while (remaining != 0) begin
+      @(negedge core_clk);
+      for (int port = 0; port < 6; port++) begin
+        lane = 2 * port + round % 2;
+        if (done[port]) continue;
+        if (reset_at[port] < 0 && sender[port].probe_first.exists(probe[port]))
+          reset_at[port] = sender[port].probe_first[probe[port]] + 1 + 6 * round + port;
+        if (reset_at[port] >= 0 && cycle == reset_at[port]) rx_rst_n[lane] = 0;
+        if (reset_at[port] >= 0 && cycle == reset_at[port] + MIN_RESET_CYCLES) begin
+          rx_rst_n[lane] = 1;
+          sender[port].forget_packets();
+          sender[port].send_packet(poison_packet(port, lists.cells[port].items[0]));
+          sender[port].send_packet(filler_packet(port));
+          recover_frame[port] = sender[port].frames_started + LANE_RECOVERY_MARKERS;
+        end
+        if (reset_at[port] >= 0 && cycle > reset_at[port] + MIN_RESET_CYCLES &&
+            sender[port].frames_started >= recover_frame[port]) begin
+          sender[port].send_packet(victim[port]);
+          sender[port].send_packet(cell_packet(port, lists.cells[port].take(), 8, 0));
+          done[port] = 1;
+          remaining--;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_resets();
+    port_lists lists = new();
+    slot_t all [$];
+    packet_t unused;
+    longint when;
+
+    watchdog_cycles = 120000;
+    apply_reset(1, '1, 16);
+    start_links(6'h3F);
+
+    // each lane alone in mid-traffic, at its minimum length
+    set_grid(32, 8, 4);
+    for (int cell_id = 0; cell_id < 36; cell_id++) cell_count[cell_id] = 8;
+    open_step(0, 6'h3F, "lane reset step");
+    for (int cell_id = 0; cell_id < 36; cell_id++) lists.cells[cell_id % 6].add(cell_id);
+    wait_cycles(400);
+    lane_reset_round(0, lists);
+    lane_reset_round(1, lists);
+    for (int port = 0; port < 6; port++)
+      while (lists.cells[port].items.size() != 0) sender[port].send_packet(cell_packet(port, lists.cells[port].take(), 8, 0));
+    wait_step_done(40000, "lane reset step");
+
+    // both lanes of port 2 together at the minimum length; the port must carry the
+    // packets of the frame that follows its second marker
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = 0;
+    cell_count[4] = 8;
+    cell_count[40] = 8;
+    open_step(3, 6'h3F, "port reset step");
+    wait_cycles(100);
+    apply_reset(0, 12'b0000_0011_0000, MIN_RESET_CYCLES);
+    wait_link_up(6'b000100);
+    sender[2].send_packet(cell_packet(2, 4, 8, 0));
+    sender[2].send_packet(cell_packet(2, 40, 8, 0));
+    wait_step_done(5000, "port reset step");
+
+    // core alone during the import, with step_start pulsed in reset and ignored
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = cell_id < 40 ? 8 : 0;
+    open_step(1, 6'h3F, "core reset step");
+    for (int cell_id = 0; cell_id < 40; cell_id++) all.push_back(new_atom(cell_id));
+    foreach (all[index]) lists.slots[index % 6].add(all[index]);
+    for (int port = 0; port < 6; port++) send_atoms(port, lists.slots[port].items, 0, 0);
+    wait_cycles(30);
+    fork
+      apply_reset(1, '0, 12);
+      begin
+        wait_cycles(5);
+        step_start = 1;
+        wait_cycles(1);
+        step_start = 0;
+      end
+    join
+    wait_link_up(6'h3F);
+    set_grid(8, 4, 2);
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 4;
+    void'(send_config(0, -1, unused));
+    send_commits(6'h3F);
+    expect_no_activation(600);
+    pulse_step_start(1);
+    wait_activation(50, "step after core reset");
+    for (int cell_id = 0; cell_id < 16; cell_id++) sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 4, 0));
+    wait_step_done(8000, "step after core reset");
+
+    // core alone at the minimum length in the middle of a sweep; step_start in the first
+    // cycle after the core leaves reset is remembered
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 8;
+    open_step(2, 6'h3F, "sweep reset step");
+    for (int cell_id = 0; cell_id < 16; cell_id++) sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 8, 0));
+    while (model.pairs_checked < 1000) @(negedge core_clk);
+    apply_reset(1, '0, MIN_RESET_CYCLES);
+    wait_cycles(RESET_RELEASE_EDGES);
+    activation_allowed = 1;
+    step_start = 1;
+    wait_cycles(1);
+    step_start = 0;
+    wait_activation(60, "step_start remembered from the first cycle after reset");
+    wait_step_done(500, "empty step after reset");
+    wait_link_up(6'h3F);
+    set_grid(8, 4, 2);
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 2;
+    open_step(5, 6'h3F, "step after sweep reset");
+    for (int cell_id = 0; cell_id < 16; cell_id++) sender[(cell_id + 3) % 6].send_packet(cell_packet((cell_id + 3) % 6, cell_id, 2, 0));
+    wait_step_done(8000, "step after sweep reset");
+
+    // every reset together at the minimum length from the middle of an import
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 16;
+    open_step(4, 6'h3F, "together step");
+    all.delete();
+    for (int port = 0; port < 6; port++) lists.slots[port].clear();
+    for (int cell_id = 0; cell_id < 16; cell_id++)
+      for (int atom = 0; atom < 16; atom++) all.push_back(new_atom(cell_id));
+    shuffle(all);
+    foreach (all[index]) lists.slots[index % 6].add(all[index]);
+    for (int port = 0; port < 6; port++) send_atoms(port, lists.slots[port].items, 0, 0);
+    when = 40 + random.below(60);
+    wait_cycles(when);
+    apply_reset(1, '1, MIN_RESET_CYCLES);
+    wait_link_up(6'h3F);
+    set_grid(32, 8, 4);
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = cell_id % 7 == 0 ? 3 : 0;
+    open_step(1, 6'h3F, "step after every reset");
+    for (int cell_id = 0; cell_id < 64; cell_id++)
+      if (cell_count[cell_id] != 0) sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 3, 0));
+    wait_step_done(8000, "step after every reset");
+    stop_links();
+  endtask
+
+  // test: link errors
+
+  task automatic test_errors();
+    slot_t slots [$];
+    int probes [$];
+    packet_t bad_config;
+    packet_t commit_copy;
+    packet_t clean [$];
+    packet_t again [$];
+    packet_t packet;
+    int configs;
+    int cell_id;
+    int marker_sequence;
+
+    watchdog_cycles = 100000;
+    apply_reset(1, '1, 16);
+    start_links(6'h3F);
+
+    // a lost configuration packet leaves the commit count stale
+    set_grid(16, 4, 4);
+    for (int index = 0; index < 16; index++) cell_count[index] = 8;
+    for (int index = 16; index < 20; index++) cell_count[index] = 8;
+    configs = send_config(0, 1, bad_config);
+    send_commits(6'h3F);
+    wait_config_landed(0);
+    pulse_step_start(0);
+    expect_no_activation(600);
+    sender[0].send_packet(bad_config);
+    apply_config_packet(bad_config);
+    send_commits(6'h01);
+    wait_activation(1000, "configuration sent again");
+
+    // corrupted packets, each followed later by its clean copy
+    cell_id = 0;
+    for (int kind = 0; kind < 6; kind++) begin
+      packet = cell_packet(kind, cell_id, 8, 0);
+      clean.push_back(packet);
+      case (kind)
+        0: packet.error_mask[3][5] = 1'b1;
+        1: packet.error_mask[0][FIRST_BIT] = 1'b1;
+        2: packet.error_mask[4][FIRST_BIT] = 1'b1;
+        3: packet.error_mask[6][122] = 1'b1;
+        4: packet.error_mask[2][127] = 1'b1;
+        default: packet.error_mask[7][100] = 1'b1;
+      endcase
+      sender[kind].send_packet(packet);
+      sender[kind].send_packet(filler_packet(kind));
+      cell_id++;
+    end
+    wait_senders(6'h3F, 64);
+    foreach (clean[index]) sender[index].send_packet(clean[index]);
+
+    // a lost marker restarts the deskew of port 1 in the middle of its packets
+    while (sender[1].words_to_marker() > 40 || sender[1].words_to_marker() < 30) @(negedge core_clk);
+    marker_sequence = (int'(sender[1].frame_sequence) + 1) % 256;
+    sender[1].corrupt_sequence[0] = marker_sequence;
+    again.delete();
+    for (int index = 0; index < 4; index++) begin
+      packet = cell_packet(1, cell_id, 8, 0);
+      again.push_back(packet);
+      sender[1].send_packet(packet);
+      cell_id++;
+    end
+    wait_frames(1, 2);
+    sender[1].corrupt_sequence[0] = -1;
+    foreach (again[index]) sender[1].send_packet(again[index]);
+
+    // lane 4 overflows and unlocks while lane 5 stalls, then lane 4 stalls as long
+    // so that the lanes return to their skew
+    again.delete();
+    for (int index = 0; index < 3; index++) begin
+      packet = cell_packet(2, cell_id, 8, 0);
+      again.push_back(packet);
+      sender[2].send_packet(packet);
+      cell_id++;
+    end
+    wait_cycles(20);
+    lane_hold[5] = 1;
+    wait_cycles(80);
+    lane_hold[5] = 0;
+    lane_hold[4] = 1;
+    wait_cycles(80);
+    lane_hold[4] = 0;
+    wait_frames(2, LOCK_RECOVERY_MARKERS);
+    foreach (again[index]) sender[2].send_packet(again[index]);
+
+    // the rest of the cells, one packet each
+    while (cell_id < 20) begin
+      sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 8, 0));
+      cell_id++;
+    end
+    wait_step_done(30000, "error step");
+
+    // a commit with a bit error is lost and the step waits for its copy
+    for (int index = 0; index < 64; index++) cell_count[index] = 0;
+    cell_count[2] = 4;
+    cell_count[17] = 4;
+    void'(send_config(0, -1, bad_config));
+    send_commits(6'h37);
+    slots.delete();
+    slots.push_back(commit_slot(sender[3].parity, sender[3].config_since_commit));
+    commit_copy = sender[3].make_packet(slots, probes);
+    packet = commit_copy;
+    packet.error_mask[5][9] = 1'b1;
+    sender[3].send_packet(packet);
+    sender[3].config_since_commit = 0;
+    pulse_step_start(0);
+    expect_no_activation(600);
+    sender[3].send_packet(commit_copy);
+    wait_activation(1000, "commit sent again");
+    sender[5].send_packet(cell_packet(5, 2, 4, 0));
+    sender[4].send_packet(cell_packet(4, 17, 4, 0));
+    wait_step_done(3000, "commit error step");
+    stop_links();
+  endtask
+
+  // test: capacity and region_done
+
+  task automatic test_capacity();
+    slot_t atoms [$];
+    port_lists lists = new();
+    packet_t unused;
+    packet_t last;
+    int late_probe;
+    longint latency;
+
+    watchdog_cycles = 100000;
+    apply_reset(1, '1, 16);
+    start_links(6'h3F);
+
+    // tower exactly full, four ports sending their cells in block order
+    set_grid(32, 8, 4);
+    for (int cell_id = 0; cell_id < 32; cell_id++) cell_count[cell_id] = 32;
+    cell_count[45] = 2;
+    open_step(0, 6'h3F, "tower full");
+    for (int port = 0; port < 4; port++) begin
+      atoms.delete();
+      for (int cell_id = 8 * port; cell_id < 8 * port + 8; cell_id++)
+        for (int atom = 0; atom < 32; atom++) atoms.push_back(new_atom(cell_id));
+      send_atoms(port, atoms, 0, 0);
+    end
+    sender[4].send_packet(cell_packet(4, 45, 2, 0));
+    for (int index = 0; index < 8; index++) sender[5].send_packet(filler_packet(5));
+    wait_senders(6'h3F, 0);
+    sender[0].send_packet(poison_packet(0, 3));
+    wait_step_done(10000, "tower full");
+
+    // plate one atom over is refused until a later write makes it fit
+    set_grid(2, 8, 4);
+    for (int cell_id = 2; cell_id < 34; cell_id++) cell_count[cell_id] = 32;
+    cell_count[1] = 2;
+    cell_count[20] = 33;
+    void'(send_config(1, -1, unused));
+    send_commits(6'h3F);
+    pulse_step_start(0);
+    expect_no_activation(800);
+    cell_count[20] = 32;
+    void'(send_config(1, -1, unused));
+    wait_activation(1000, "plate full after the fix");
+    atoms.delete();
+    for (int cell_id = 1; cell_id < 34; cell_id++)
+      for (int atom = 0; atom < cell_count[cell_id]; atom++) atoms.push_back(new_atom(cell_id));
+    shuffle(atoms);
+    foreach (atoms[index]) lists.slots[index % 6].add(atoms[index]);
+    for (int port = 0; port < 6; port++) send_atoms(port, lists.slots[port].items, 0, 0);
+    wait_step_done(10000, "plate full");
+
+    // six ports sending the atoms of one cell at full rate
+    set_grid(32, 8, 4);
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = 0;
+    cell_count[0] = 1020;
+    cell_count[32] = 2;
+    open_step(2, 6'h3F, "one cell from six ports");
+    for (int port = 0; port < 6; port++) begin
+      lists.slots[port].clear();
+      for (int atom = 0; atom < 170; atom++) lists.slots[port].add(new_atom(0));
+      send_atoms(port, lists.slots[port].items, 0, 0);
+    end
+    sender[5].send_packet(cell_packet(5, 32, 2, 0));
+    wait_senders(6'h3F, 0);
+    sender[3].send_packet(poison_packet(3, 0));
+    wait_step_done(10000, "one cell from six ports");
+
+    // a single late cell completes last, with the scheduler idle and the streams empty
+    set_grid(8, 4, 2);
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = cell_id < 16 ? 8 : 0;
+    open_step(3, 6'h3F, "late cell");
+    for (int cell_id = 0; cell_id < 16; cell_id++)
+      if (cell_id != 11) sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 8, 0));
+    atoms.delete();
+    for (int atom = 0; atom < 7; atom++) atoms.push_back(new_atom(11));
+    sender[1].send_packet(atom_packet(1, atoms, 0));
+    while (model.pairs_checked < 64 * 56) @(negedge core_clk);
+    wait_cycles(300);
+    if (region_done !== 1'b0) fail("region_done rose before the late cell completed");
+    if (pair_tower_valid !== 1'b0) fail("pairs still flowing before the late cell completed");
+    late_probe = take_probe();
+    first_valid_cycle = -1;
+    valid_watch_from = cycle;
+    atoms.delete();
+    atoms.push_back(new_atom(11));
+    sender[4].send_packet(atom_packet(4, atoms, late_probe));
+    wait_step_done(3000, "late cell");
+    latency = pin_latency(late_probe);
+    $display("late cell: %0d cycles from its last lane word to pair valid", latency);
+    valid_watch_from = -1;
+    stop_links();
+  endtask
+
+  // test: step control
+
+  task automatic test_steps();
+    packet_t unused;
+    packet_t packet;
+    slot_t slots [$];
+    int probes [$];
+
+    watchdog_cycles = 80000;
+    apply_reset(1, '1, 16);
+    start_links(6'h3F);
+    set_grid(8, 4, 2);
+
+    // a first step; step_start while it runs is ignored
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 4;
+    open_step(0, 6'h3F, "first step");
+    for (int cell_id = 0; cell_id < 16; cell_id++) sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 4, 0));
+    pulse_step_start(0);
+    wait_step_done(4000, "first step");
+
+    // configuration after step_start, which is remembered
+    pulse_step_start(0);
+    expect_no_activation(300);
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = cell_id % 2 == 0 ? 3 : 0;
+    void'(send_config(2, -1, unused));
+    send_commits(6'h3F);
+    wait_activation(1000, "configuration after step_start");
+    for (int cell_id = 0; cell_id < 16; cell_id += 2) sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 3, 0));
+    pulse_step_start(0);
+    wait_step_done(4000, "second step");
+
+    // the pulse during the running step must not start this one
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = cell_id % 3 == 0 ? 5 : 0;
+    void'(send_config(1, -1, unused));
+    send_commits(6'h3F);
+    expect_no_activation(600);
+
+    // step_start late, with everything else ready, and two pulses give one step
+    activation_allowed = 1;
+    pulse_step_start(1);
+    pulse_step_start(0);
+    while (model.steps_activated < 3) @(negedge core_clk);
+    for (int cell_id = 0; cell_id < 16; cell_id++)
+      if (cell_count[cell_id] != 0) sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 5, 0));
+    wait_step_done(4000, "late step_start");
+
+    // port mask of ports 1 and 3, with a commit of port 0 outside it; the second pulse
+    // above must not have been kept for this step
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = cell_id == 2 || cell_id == 9 ? 6 : 0;
+    port_mask = 6'b001010;
+    void'(send_config(3, -1, unused));
+    send_commits(6'b001011);
+    expect_no_activation(500);
+    pulse_step_start(0);
+    wait_activation(1000, "masked ports");
+    sender[1].send_packet(cell_packet(1, 2, 6, 0));
+    sender[3].send_packet(cell_packet(3, 9, 6, 0));
+    wait_step_done(3000, "masked ports");
+
+    // a commit with the wrong parity is refused, and the other ports wait far ahead
+    port_mask = 6'h3F;
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = cell_id == 0 || cell_id == 15 ? 3 : 0;
+    void'(send_config(4, -1, unused));
+    sender[4].parity ^= 1'b1;
+    send_commits(6'b010000);
+    sender[4].parity ^= 1'b1;
+    send_commits(6'b101111);
+    pulse_step_start(0);
+    expect_no_activation(600);
+    resend_register(4, ADDR_EXPECTED);
+    send_commits(6'b010000);
+    wait_activation(1000, "parity refused then sent again");
+    sender[0].send_packet(cell_packet(0, 0, 3, 0));
+    sender[5].send_packet(cell_packet(5, 15, 3, 0));
+    wait_step_done(3000, "parity step");
+
+    // two ports write one register in the same cycle and the higher port stands
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 0;
+    cell_count[6] = 4;
+    cell_count[10] = 8;
+    while (sender[0].busy() || sender[1].busy()) @(negedge core_clk);
+    slots.delete();
+    slots.push_back(config_slot(ADDR_EXPECTED + 10, 5));
+    sender[0].send_packet(sender[0].make_packet(slots, probes));
+    slots.delete();
+    slots.push_back(config_slot(ADDR_EXPECTED + 10, 8));
+    sender[1].send_packet(sender[1].make_packet(slots, probes));
+    model.write_register(ADDR_EXPECTED + 10, 8);
+    void'(send_config(2, -1, unused));
+    send_commits(6'h3F);
+    pulse_step_start(0);
+    wait_activation(1000, "register written by two ports");
+    sender[2].send_packet(cell_packet(2, 6, 4, 0));
+    sender[4].send_packet(cell_packet(4, 10, 8, 0));
+    wait_step_done(3000, "register written by two ports");
+    stop_links();
+  endtask
+
+  // test: backpressure
+
+  task automatic test_backpressure();
+    slot_t atoms [$];
+    int count;
+
+    watchdog_cycles = 250000;
+    apply_reset(1, '1, 16);
+    start_links(6'h3F);
+
+    set_grid(8, 4, 2);
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 9;
+    open_step(0, 6'h3F, "backpressure");
+    for (int port = 0; port < 6; port++) begin
+      atoms.delete();
+      for (int cell_id = port; cell_id < 16; cell_id += 6)
+        for (int atom = 0; atom < 9; atom++) atoms.push_back(new_atom(cell_id));
+      send_atoms(port, atoms, 0, 0);
+    end
+    fork
+      wait_step_done(200000, "backpressure");
+      while (model.step_running) begin
+        ready_percent_tower = random.chance(20) ? 100 : random.range(0, 95);
+        ready_percent_plate = random.chance(20) ? 100 : random.range(0, 95);
+        wait_cycles(random.range(20, 300));
+      end
+    join
+
+    // many small cells, so that cell pairs change every few pairs
+    set_grid(32, 8, 4);
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = random.range(0, 3);
+    open_step(5, 6'h3F, "small cells");
+    for (int cell_id = 0; cell_id < 64; cell_id++)
+      if (cell_count[cell_id] != 0) begin
+        int port;
+        port = random.below(6);
+        sender[port].send_packet(cell_packet(port, cell_id, cell_count[cell_id], 0));
+      end
+    fork
+      wait_step_done(100000, "small cells");
+      while (model.step_running) begin
+        ready_percent_tower = random.range(10, 100);
+        ready_percent_plate = random.range(10, 100);
+        wait_cycles(random.range(5, 100));
+      end
+    join
+    ready_percent_tower = 100;
+    ready_percent_plate = 100;
+    stop_links();
+  endtask
+
+  // run
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ppm=%d", ppm));
+    random = new(longint'(seed));
+    for (int port = 0; port < 6; port++) begin
+      sender[port] = new(port, longint'(seed) * 64 + port);
+      port_restart_at[port] = -1;
+      port_skew[port] = 0;
+    end
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_mute[lane] = 0;
+      rx_data[lane] = '0;
+      lane_half_fs[lane] = longint'(period_ns * 1.0e6 / 2.0);
+      lane_phase_ps[lane] = 0;
+    end
+    next_index = 0;
+    next_poison = 0;
+    next_probe = 10000;
+
+    case (test_name)
+      "workload": test_workload();
+      "ppm": test_ppm();
+      "resets": test_resets();
+      "errors": test_errors();
+      "capacity": test_capacity();
+      "steps": test_steps();
+      "backpressure": test_backpressure();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(20);
+    if (errors + model.errors + monitor.errors() != 0) finish_run();
+    $display("%s: %0d steps, %0d pairs, %0d cycles", test_name, model.steps_activated, monitor.pairs, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
