@@ -167,8 +167,8 @@
   "top": "moorea_imp_tb",
   "files": [
    "tb/moorea_link_sender.sv",
-   "tb/moorea_pair_monitor.sv",
    "tb/moorea_ref_model.sv",
+   "tb/moorea_pair_monitor.sv",
    "tb/moorea_imp_tb.sv"
   ],
   "inc": [],
@@ -176,7 +176,14 @@
   "seconds": 20,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=ppm +ppm=100",
+   "+test=ppm +ppm=-100",
+   "+test=resets",
+   "+test=errors",
+   "+test=capacity",
+   "+test=steps",
+   "+test=backpressure +seed=1"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,67 +1,40 @@
 module bank_allocator #(
   parameter int NUM_BANKS = 8
 ) (
-  input  logic                                clk,
-  input  logic                                reset,
-  input  logic                                initialize,
-  input  logic [63:0][9:0]                    cell_base,
-  input  logic [5:0]                          request,
-  input  logic [5:0][63:0]                    request_cell_select,
-  input  logic [5:0]                          pop,
-  input  logic [5:0][1:0]                     next_region,
-  input  logic [5:0][1:0][5:0]                next_cell,
-  output logic [5:0]                          grant,
-  output logic [5:0][$clog2(NUM_BANKS/2)-1:0] grant_bank,
-  output logic [5:0][2:0]                     grant_rank
+  input  logic                             clk,
+  input  logic                             reset,
+  input  logic                             initialize,
+  input  logic [63:0][10:0]                cell_base,
+  input  logic [63:0][10:0]                cell_expected,
+  input  logic [5:0]                       request,
+  input  logic [5:0]                       space,
+  input  logic [5:0]                       request_region,
+  input  logic [5:0][63:0]                 request_cell_select,
+  input  logic [5:0][5:0]                  request_cell,
+  input  logic [5:0]                       pop,
+  input  logic [5:0][1:0][5:0]             next_cell,
+  output logic [5:0]                       reserve,
+  output logic [5:0][NUM_BANKS-1:0]        reserve_bank,
+  output logic [5:0]                       stored,
+  output logic [5:0][7:0]                  stored_row
 );
 
   localparam int K = NUM_BANKS / 2;
   localparam int BANK_BITS = $clog2(K);
 
-  logic [63:0][BANK_BITS-1:0] mod_slot;
-  logic [5:0][5:0]            ahead;
-  logic [5:0][5:0]            same_cell;
-  logic [5:0][5:0]            same_region;
-  logic [5:0][5:0][3:0]       cell_match;
-  logic [5:0][5:0][3:0]       region_match;
-  logic [5:0][BANK_BITS-1:0]  start_bank;
-  logic [5:0][2:0]            rank;
-  logic [5:0][BANK_BITS-1:0]  bank;
-  logic [5:0][BANK_BITS-1:0]  next_bank;
-  logic [5:0]                 conflict;
-  logic [5:0]                 blocked;
-  logic [5:0]                 stop;
-  logic [5:0]                 last;
-  logic [63:0]                stopped;
-  logic [63:0]                requested;
-  logic [63:0][BANK_BITS-1:0] stop_bank;
-  logic [63:0][BANK_BITS-1:0] tail_bank;
+  // reservation never waits for a bank, only for room in the port's write buffer
+  assign reserve = request & space;
 
-  // arbitration order, ahead[j][i] is set when port j goes ahead of port i
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int j = 0; j < 6; j++) begin
-        for (int i = 0; i < 6; i++) begin
-          ahead[j][i] <= j < i;
-        end
-      end
-    end else begin
-      for (int j = 0; j < 6; j++) begin
-        for (int i = 0; i < 6; i++) begin
-          ahead[j][i] <= ahead[(j + 5) % 6][(i + 5) % 6];
-        end
-      end
-    end
-  end
+  // same-cell matrix, registered from the entries that each head loads next, so only the
+  // pop select is left between the reservation and the next rank
+  logic [5:0][5:0]      same_cell;
+  logic [5:0][5:0][3:0] cell_match;
 
-  // cell and region matches between heads, registered from the candidates that each head
-  // loads next, so only the pop select remains after the grant
   always_comb begin
     for (int i = 0; i < 6; i++) begin
       for (int j = 0; j < 6; j++) begin
         for (int choice = 0; choice < 4; choice++) begin
           cell_match[i][j][choice] = next_cell[i][choice / 2] == next_cell[j][choice % 2];
-          region_match[i][j][choice] = next_region[i][choice / 2] == next_region[j][choice % 2];
         end
       end
     end
@@ -71,79 +44,53 @@ module bank_allocator #(
     for (int i = 0; i < 6; i++) begin
       for (int j = 0; j < 6; j++) begin
         same_cell[i][j] <= cell_match[i][j][{pop[i], pop[j]}];
-        same_region[i][j] <= region_match[i][j][{pop[i], pop[j]}];
       end
     end
   end
 
-  // bank of each head, from its cell's next slot and its rank among heads of that cell
+  // rank among heads of one cell, in port order
+  logic [5:0][2:0]           rank;
+  logic [5:0][BANK_BITS-1:0] start_bank;
+  logic [5:0][BANK_BITS-1:0] bank;
+  logic [5:0][1:0]           carry;
+  logic [63:0][BANK_BITS-1:0] mod_slot;
+
   always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        rank[i] = rank[i] + 3'(reserve[j] && same_cell[i][j]);
+      end
+    end
+
     for (int i = 0; i < 6; i++) begin
       start_bank[i] = '0;
       for (int c = 0; c < 64; c++) begin
         start_bank[i] = start_bank[i] | (mod_slot[c] & {BANK_BITS{request_cell_select[i][c]}});
       end
-    end
-
-    for (int i = 0; i < 6; i++) begin
-      rank[i] = '0;
-      for (int j = 0; j < 6; j++) begin
-        rank[i] = rank[i] + 3'(ahead[j][i] && request[j] && same_cell[i][j]);
-      end
       bank[i] = BANK_BITS'((4'(start_bank[i]) + 4'(rank[i])) % 4'(K));
-      next_bank[i] = BANK_BITS'((4'(start_bank[i]) + 4'(rank[i]) + 4'd1) % 4'(K));
-    end
-  end
-
-  // one write per bank, and the heads of one cell are granted as an unbroken prefix
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      conflict[i] = 1'b0;
-      for (int j = 0; j < 6; j++) begin
-        if (ahead[j][i] && request[j] && same_region[i][j] && bank[j] == bank[i]) begin
-          conflict[i] = 1'b1;
-        end
-      end
+      carry[i] = 2'((4'(start_bank[i]) + 4'(rank[i])) / 4'(K));
     end
 
     for (int i = 0; i < 6; i++) begin
-      blocked[i] = 1'b0;
-      last[i] = request[i];
-      for (int j = 0; j < 6; j++) begin
-        if (ahead[j][i] && request[j] && same_cell[i][j] && conflict[j]) begin
-          blocked[i] = 1'b1;
-        end
-        if (ahead[i][j] && request[j] && same_cell[i][j]) begin
-          last[i] = 1'b0;
-        end
-      end
-      grant[i] = request[i] && !conflict[i] && !blocked[i];
-      stop[i] = request[i] && conflict[i] && !blocked[i];
+      reserve_bank[i] = '0;
+      reserve_bank[i][K * 32'(request_region[i]) + 32'(bank[i])] = 1'b1;
     end
   end
 
-  assign grant_bank = bank;
-  assign grant_rank = rank;
+  // reservations per cell this cycle
+  logic [63:0][2:0]           count;
+  logic [63:0][BANK_BITS-1:0] mod_slot_next;
+  logic [63:0][1:0]           row_step;
 
-  // next slot of each cell, mod K. The first refused head of a cell names it directly,
-  // otherwise it follows the cell's last requesting head, which keeps the grant count
-  // out of this loop.
   always_comb begin
     for (int c = 0; c < 64; c++) begin
-      stopped[c] = 1'b0;
-      requested[c] = 1'b0;
-      stop_bank[c] = '0;
-      tail_bank[c] = '0;
+      count[c] = '0;
       for (int i = 0; i < 6; i++) begin
-        if (request_cell_select[i][c] && stop[i]) begin
-          stopped[c] = 1'b1;
-          stop_bank[c] = stop_bank[c] | bank[i];
-        end
-        if (request_cell_select[i][c] && last[i]) begin
-          requested[c] = 1'b1;
-          tail_bank[c] = tail_bank[c] | next_bank[i];
-        end
+        count[c] = count[c] + 3'(reserve[i] && request_cell_select[i][c]);
       end
+      mod_slot_next[c] = BANK_BITS'((4'(mod_slot[c]) + 4'(count[c])) % 4'(K));
+      row_step[c] = 2'((4'(mod_slot[c]) + 4'(count[c])) / 4'(K));
     end
   end
 
@@ -152,12 +99,62 @@ module bank_allocator #(
       if (reset) begin
         mod_slot[c] <= '0;
       end else if (initialize) begin
-        mod_slot[c] <= BANK_BITS'(cell_base[c] % 10'(K));
-      end else if (stopped[c]) begin
-        mod_slot[c] <= stop_bank[c];
-      end else if (requested[c]) begin
-        mod_slot[c] <= tail_bank[c];
+        mod_slot[c] <= BANK_BITS'(cell_base[c] % 11'(K));
+      end else begin
+        mod_slot[c] <= mod_slot_next[c];
       end
+    end
+  end
+
+  // address stage, one cycle behind. The row and the remaining slots of every cell are
+  // updated from the registered counts, so each head only looks them up.
+  logic [5:0]        reserved;
+  logic [5:0][5:0]   reserved_cell;
+  logic [5:0][2:0]   reserved_rank;
+  logic [5:0][1:0]   reserved_carry;
+  logic [63:0][2:0]  count_q;
+  logic [63:0][1:0]  row_step_q;
+  logic [63:0][7:0]  next_row;
+  logic [63:0][10:0] slots_left;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= '0;
+      count_q <= '0;
+      row_step_q <= '0;
+    end else begin
+      reserved <= reserve;
+      count_q <= count;
+      row_step_q <= row_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reserved_cell <= request_cell;
+    reserved_rank <= rank;
+    reserved_carry <= carry;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 64; c++) begin
+      if (reset) begin
+        next_row[c] <= '0;
+        slots_left[c] <= '0;
+      end else if (initialize) begin
+        next_row[c] <= 8'(cell_base[c] / 11'(K));
+        slots_left[c] <= cell_expected[c];
+      end else begin
+        next_row[c] <= next_row[c] + 8'(row_step_q[c]);
+        slots_left[c] <= slots_left[c] > 11'(count_q[c]) ? slots_left[c] - 11'(count_q[c]) : '0;
+      end
+    end
+  end
+
+  // a record beyond its cell's expected count is dropped here
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      stored[i] = reserved[i] && slots_left[reserved_cell[i]] > 11'(reserved_rank[i]);
+      stored_row[i] = next_row[reserved_cell[i]] + 8'(reserved_carry[i]);
     end
   end
 

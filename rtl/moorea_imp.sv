@@ -237,7 +237,7 @@ module moorea_imp #(
   logic                 expected_parity;
   logic [NUM_PORTS-1:0] port_committed;
   logic [63:0][10:0]    cell_expected;
-  logic [63:0][9:0]     cell_base;
+  logic [63:0][10:0]     cell_base;
 
   register_file #(.NUM_BANKS(NUM_BANKS)) u_register_file (
     .clk             (core_clock),

@@ -8,7 +8,7 @@ package moorea_pkg;
   localparam int BANK_ROWS = 256;
   localparam int ROW_BITS = 8;
   localparam int COUNT_BITS = 11;
-  localparam int SLOT_BITS = 10;
+  localparam int SLOT_BITS = 11;
   localparam int RECORD_BITS = 128;
   localparam int ENTRY_BITS = 129;
   localparam int LANE_ENTRY_BITS = 33;

@@ -6,7 +6,7 @@ module pair_scheduler #(
   input  logic                        step_activate,
   input  logic [63:0]                 cell_complete,
   input  logic [63:0][10:0]           cell_expected,
-  input  logic [63:0][9:0]            cell_base,
+  input  logic [63:0][10:0]            cell_base,
   input  logic [6:0]                  tower_cells,
   input  logic [NUM_BANKS-1:0]        bank_write_next,
   output logic [NUM_BANKS-1:0]        bank_read,
@@ -45,7 +45,7 @@ module pair_scheduler #(
     for (int c = 0; c < 64; c++) begin
       tower_region[c] = 7'(c) < tower_cells;
       occupied[c] = |cell_expected[c];
-      first_bank[c] = BANK_BITS'(cell_base[c] % 10'(K));
+      first_bank[c] = BANK_BITS'(cell_base[c] % 11'(K));
       first_bank_busy[c] = tower_region[c] ? tower_write_next[first_bank[c]] : plate_write_next[first_bank[c]];
     end
   end
@@ -140,13 +140,13 @@ module pair_scheduler #(
   end
 
   // pair descriptor for the sweep
-  logic [9:0]  current_base;
+  logic [10:0] current_base;
   logic [10:0] current_count;
-  logic [9:0]  partner_base;
+  logic [10:0] partner_base;
   logic [10:0] partner_count;
-  logic [9:0]  pending_tower_base;
+  logic [10:0] pending_tower_base;
   logic [10:0] pending_tower_count;
-  logic [9:0]  pending_plate_base;
+  logic [10:0] pending_plate_base;
   logic [10:0] pending_plate_count;
 
   always_comb begin
@@ -155,9 +155,9 @@ module pair_scheduler #(
     partner_base = '0;
     partner_count = '0;
     for (int c = 0; c < 64; c++) begin
-      current_base = current_base | ({10{current_cell[c]}} & cell_base[c]);
+      current_base = current_base | ({11{current_cell[c]}} & cell_base[c]);
       current_count = current_count | ({11{current_cell[c]}} & cell_expected[c]);
-      partner_base = partner_base | ({10{partner_candidate[c]}} & cell_base[c]);
+      partner_base = partner_base | ({11{partner_candidate[c]}} & cell_base[c]);
       partner_count = partner_count | ({11{partner_candidate[c]}} & cell_expected[c]);
     end
   end
@@ -260,7 +260,6 @@ module pair_scheduler #(
     end
   end
 
-`ifndef SYNTHESIS
   // completion to first read
   // A watch starts when a cell that became complete in this cycle is picked by an
   // idle scheduler and has partners. It is dropped if a pending bank write stalls
@@ -305,6 +304,5 @@ module pair_scheduler #(
         else $error("pair issued for a cell that is not complete");
     end
   end
-`endif
 
 endmodule

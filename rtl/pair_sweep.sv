@@ -4,9 +4,9 @@ module pair_sweep #(
   input  logic                        clk,
   input  logic                        reset,
   input  logic                        pending_valid,
-  input  logic [9:0]                  pending_tower_base,
+  input  logic [10:0]                 pending_tower_base,
   input  logic [10:0]                 pending_tower_count,
-  input  logic [9:0]                  pending_plate_base,
+  input  logic [10:0]                 pending_plate_base,
   input  logic [10:0]                 pending_plate_count,
   output logic                        pending_taken,
   input  logic                        space,
@@ -53,11 +53,11 @@ module pair_sweep #(
   // Slot s of a region lies in bank s mod K at row s / K. For K = 4 this is a bit
   // split; for 3 and 5 it is a small constant divider in this cycle.
   always_comb begin
-    start.tower_bank = BANK_BITS'(pending_tower_base % 10'(K));
-    start.tower_row = 8'(pending_tower_base / 10'(K));
+    start.tower_bank = BANK_BITS'(pending_tower_base % 11'(K));
+    start.tower_row = 8'(pending_tower_base / 11'(K));
     start.tower_left = pending_tower_count;
-    start.plate_bank = BANK_BITS'(pending_plate_base % 10'(K));
-    start.plate_row = 8'(pending_plate_base / 10'(K));
+    start.plate_bank = BANK_BITS'(pending_plate_base % 11'(K));
+    start.plate_row = 8'(pending_plate_base / 11'(K));
     start.plate_left = pending_plate_count;
     start.plate_first_bank = start.plate_bank;
     start.plate_first_row = start.plate_row;

@@ -16,8 +16,8 @@ module record_fifo (
   output logic [5:0]       head_cell,
   output logic [63:0]      head_cell_select,
   output logic [127:0]     head_data,
-  output logic [1:0]       next_region,
-  output logic [1:0][5:0]  next_cell
+  output logic [1:0][5:0]  next_cell,
+  output logic             filling
 );
 
   logic [15:0][128:0] entry;
@@ -110,6 +110,15 @@ module record_fifo (
   // read side
   assign read_pointer_next = read_pointer + 5'd1;
 
+  // fill level for the bank arbitration, which serves fuller ports first
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      filling <= 1'b0;
+    end else begin
+      filling <= (written_pointer - read_pointer) >= 5'd10;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= '0;
@@ -128,7 +137,6 @@ module record_fifo (
   assign current_control = entry_control[read_pointer[3:0]];
   assign following_control = entry_control[read_pointer_next[3:0]];
   assign head_data = entry[read_pointer[3:0]][127:0];
-  assign next_region = {following_control[8], current_control[8]};
   assign next_cell = {following_control[7:2], current_control[7:2]};
 
   always_ff @(posedge clk) begin

@@ -15,7 +15,7 @@ module register_file
   output logic             expected_parity,
   output region_config_t   active_config,
   output logic [63:0][10:0] cell_expected,
-  output logic [63:0][9:0]  cell_base
+  output logic [63:0][10:0]  cell_base
 );
 
   localparam int K = NUM_BANKS / 2;
@@ -103,7 +103,7 @@ module register_file
   logic [3:0]        shadow_plate_ny;
   logic [5:0]        shadow_port_mask;
   logic [63:0][10:0] shadow_expected;
-  logic [63:0][9:0]  shadow_base;
+  logic [63:0][10:0] shadow_base;
 
   for (genvar w = 0; w < 15; w++) begin : g_word
     logic        gated_clk;
@@ -240,10 +240,11 @@ module register_file
     end
   end
 
-  // a base above the region fits only when the configuration is refused, so ten bits are kept
+  // a base above the region fits only when the configuration is refused, so eleven bits
+  // cover a region of up to 1,280 slots
   for (genvar g = 0; g < 16; g++) begin : g_base
-    logic            gated_clk;
-    logic [3:0][9:0] value;
+    logic             gated_clk;
+    logic [3:0][10:0] value;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -257,7 +258,7 @@ module register_file
         if (reset) begin
           value[k] <= '0;
         end else begin
-          value[k] <= group_base[k][9:0];
+          value[k] <= group_base[k][10:0];
         end
       end
     end
@@ -350,7 +351,7 @@ module register_file
   for (genvar g = 0; g < 8; g++) begin : g_active_cells
     logic             gated_clk;
     logic [7:0][10:0] expected_value;
-    logic [7:0][9:0]  base_value;
+    logic [7:0][10:0] base_value;
 
     clock_gate u_gate (
       .clk         (clk),

@@ -15,13 +15,16 @@ module moorea_imp_tb;
   localparam int RESET_RELEASE_EDGES = 2;
   localparam int MIN_RESET_CYCLES = 4;
 
-  // cycles from the rx_clk edge that samples a packet's last lane word to the bank write
-  // of its last atom, with rx and core clocks in phase; the ports manual does not state
-  // it yet, and at 0 the completion figure is the whole pin latency less the read path
+  // cycles from the edge that samples a packet's last lane word at the pins to the bank
+  // write of its last atom, lanes in phase with core_clk and the port idle; the ports manual
+  // does not state it yet, and at 0 the completion figure keeps the whole front path and
+  // fails its bound
   localparam int FRONT_LATENCY_CYCLES = 0;
 
-  // after a single lane reset the partner lane can overflow while it holds its marker,
-  // so the port is only sure to be aligned after the third marker that follows
+  // after a lane reset alone, released clear of a marker, the reset lane locks at the second
+  // marker and its partner may overflow while it holds a marker and lock a frame later, so
+  // the port must carry the payload that follows the third marker; the ports manual states
+  // only the lower bound, so this upper bound is the bench's own
   localparam int LANE_RECOVERY_MARKERS = 3;
 
   // after a lane loses lock by overflow both lanes of the port relock one after the
@@ -633,6 +636,17 @@ module moorea_imp_tb;
     return atom_packet(port, atoms, last_probe);
   endfunction
 
+  // every atom of a small cell in one packet padded with idle slots, probe on the last slot
+  function automatic packet_t short_packet(int port, int cell_id, int probe);
+    slot_t atoms [$];
+    int probes [$];
+    repeat (cell_count[cell_id]) atoms.push_back(new_atom(cell_id));
+    foreach (atoms[index]) void'(model.expect_atom(port, atoms[index]));
+    repeat (PACKET_SLOTS - 1) probes.push_back(0);
+    probes.push_back(probe);
+    return sender[port].make_packet(atoms, probes);
+  endfunction
+
   // atoms of a real cell that must never be stored
   function automatic packet_t poison_packet(int port, int cell_id);
     slot_t atoms [$];
@@ -832,10 +846,13 @@ module moorea_imp_tb;
 
   // test: resets
 
-  // one lane of every port is reset alone for the minimum length, d cycles after a
-  // victim packet's last word left the pins, with d different for every port, so that
-  // the reset edge sweeps the cycles of a lane word crossing into the core
-  task automatic lane_reset_round(int round, port_lists lists);
+  // one lane of every port is reset alone for the minimum length, a few cycles after the
+  // last word of a victim packet was sampled at the pins, with the delay different for every
+  // port, so that the reset edge sweeps the cycles in which the packet passes its crc and its
+  // commit travels to the record fifo; the victim is sent again after the port realigns and
+  // its cell must hold it exactly once, whichever copy was kept
+  task automatic lane_reset_round(int round, int first_delay, bit short_victim, port_lists lists,
+                                  port_lists victims);
     packet_t victim [6];
     int probe [6];
     longint reset_at [6];
@@ -849,7 +866,8 @@ module moorea_imp_tb;
     for (int port = 0; port < 6; port++) begin
       probe[port] = take_probe();
       sender[port].send_packet(filler_packet(port));
-      victim[port] = cell_packet(port, lists.cells[port].take(), 8, probe[port]);
+      if (short_victim) victim[port] = short_packet(port, victims.cells[port].take(), probe[port]);
+      else victim[port] = cell_packet(port, victims.cells[port].take(), 8, probe[port]);
       repeat (port) sender[port].send_packet(filler_packet(port));
       sender[port].send_packet(victim[port]);
       repeat (4) sender[port].send_packet(filler_packet(port));
@@ -864,7 +882,8 @@ module moorea_imp_tb;
         lane = 2 * port + round % 2;
         if (done[port]) continue;
         if (reset_at[port] < 0 && sender[port].probe_first.exists(probe[port]))
-          reset_at[port] = sender[port].probe_first[probe[port]] + 1 + 6 * round + port;
+          reset_at[port] = sender[port].probe_first[probe[port]] + 1 +
+                           (port_skew[port] < 0 ? -port_skew[port] : port_skew[port]) + first_delay + port;
         if (reset_at[port] >= 0 && cycle == reset_at[port]) rx_rst_n[lane] = 0;
         if (reset_at[port] >= 0 && cycle == reset_at[port] + MIN_RESET_CYCLES) begin
           rx_rst_n[lane] = 1;
@@ -876,7 +895,7 @@ module moorea_imp_tb;
         if (reset_at[port] >= 0 && cycle > reset_at[port] + MIN_RESET_CYCLES &&
             sender[port].frames_started >= recover_frame[port]) begin
           sender[port].send_packet(victim[port]);
-          sender[port].send_packet(cell_packet(port, lists.cells[port].take(), 8, 0));
+          if (!short_victim) sender[port].send_packet(cell_packet(port, lists.cells[port].take(), 8, 0));
           done[port] = 1;
           remaining--;
         end
@@ -886,22 +905,31 @@ module moorea_imp_tb;
 
   task automatic test_resets();
     port_lists lists = new();
+    port_lists short_lists = new();
+    int skew;
     slot_t all [$];
     packet_t unused;
     longint when;
 
-    watchdog_cycles = 120000;
+    watchdog_cycles = 150000;
+    skew = 16;
+    void'($value$plusargs("skew=%d", skew));
+    port_skew = '{0, skew, -skew, 0, skew, -skew};
     apply_reset(1, '1, 16);
     start_links(6'h3F);
 
-    // each lane alone in mid-traffic, at its minimum length
+    // each lane alone in mid-traffic, at its minimum length, on ports at a skew of 0 and
+    // of exactly 16 words either way; full packets, then short ones whose cells they fill
     set_grid(32, 8, 4);
     for (int cell_id = 0; cell_id < 36; cell_id++) cell_count[cell_id] = 8;
+    for (int cell_id = 36; cell_id < 60; cell_id++) cell_count[cell_id] = 2;
     open_step(0, 6'h3F, "lane reset step");
     for (int cell_id = 0; cell_id < 36; cell_id++) lists.cells[cell_id % 6].add(cell_id);
+    for (int cell_id = 36; cell_id < 60; cell_id++) short_lists.cells[cell_id % 6].add(cell_id);
     wait_cycles(400);
-    lane_reset_round(0, lists);
-    lane_reset_round(1, lists);
+    lane_reset_round(0, 0, 0, lists, lists);
+    lane_reset_round(1, 6, 0, lists, lists);
+    for (int round = 2; round < 6; round++) lane_reset_round(round, 6 * (round - 2), 1, lists, short_lists);
     for (int port = 0; port < 6; port++)
       while (lists.cells[port].items.size() != 0) sender[port].send_packet(cell_packet(port, lists.cells[port].take(), 8, 0));
     wait_step_done(40000, "lane reset step");
@@ -1205,6 +1233,8 @@ module moorea_imp_tb;
     packet_t unused;
     packet_t packet;
     slot_t slots [$];
+    slot_t early [$];
+    packet_t again [$];
     int probes [$];
 
     watchdog_cycles = 80000;
@@ -1294,6 +1324,63 @@ module moorea_imp_tb;
     sender[2].send_packet(cell_packet(2, 6, 4, 0));
     sender[4].send_packet(cell_packet(4, 10, 8, 0));
     wait_step_done(3000, "register written by two ports");
+
+    // commit counts one too high on port 1 and one too low on port 5 are refused, and the
+    // step waits until both send a register and a commit again
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 0;
+    cell_count[1] = 2;
+    cell_count[14] = 3;
+    void'(send_config(1, -1, unused));
+    sender[1].config_since_commit++;
+    resend_register(5, ADDR_PORT_MASK);
+    sender[5].config_since_commit--;
+    send_commits(6'h3F);
+    pulse_step_start(0);
+    expect_no_activation(600);
+    resend_register(1, ADDR_EXPECTED + 1);
+    resend_register(5, ADDR_EXPECTED + 14);
+    send_commits(6'b100010);
+    wait_activation(1000, "commit counts sent again");
+    sender[3].send_packet(cell_packet(3, 1, 2, 0));
+    sender[0].send_packet(cell_packet(0, 14, 3, 0));
+    wait_step_done(3000, "commit count step");
+
+    // empty tower cell 0 and plate cell 3 are picked first, and the empty tower cell must
+    // not enter the partner set of the plate cell
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 3;
+    cell_count[0] = 0;
+    cell_count[11] = 0;
+    open_step(2, 6'h3F, "empty cells");
+    wait_cycles(50);
+    for (int cell_id = 0; cell_id < 16; cell_id++)
+      if (cell_count[cell_id] != 0) sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 3, 0));
+    wait_step_done(4000, "empty cells");
+
+    // port 2 breaks the barrier rule with 28 records right behind its commit, so its record
+    // fifo fills inside the third packet; the first packet must be stored, and every later
+    // one whole or not at all, which the copies sent after the barrier show
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 0;
+    cell_count[3] = 4;
+    for (int cell_id = 12; cell_id < 15; cell_id++) cell_count[cell_id] = 8;
+    void'(send_config(0, -1, unused));
+    send_commits(6'h3F);
+    early.delete();
+    foreach (cell_count[cell_id])
+      if (cell_count[cell_id] != 0) begin
+        slots.delete();
+        repeat (cell_count[cell_id]) slots.push_back(new_atom(cell_id));
+        foreach (slots[index]) early.push_back(slots[index]);
+        packet = sender[2].make_packet(slots, probes);
+        sender[2].send_packet(packet);
+        if (cell_id != 3) again.push_back(packet);
+      end
+    while (sender[2].busy()) @(negedge core_clk);
+    wait_cycles(200);
+    pulse_step_start(0);
+    wait_activation(1000, "step behind an overflowed fifo");
+    foreach (early[index]) void'(model.expect_atom(2, early[index]));
+    foreach (again[index]) sender[2].send_packet(again[index]);
+    wait_step_done(3000, "step behind an overflowed fifo");
     stop_links();
   endtask
 
@@ -1343,8 +1430,29 @@ module moorea_imp_tb;
         wait_cycles(random.range(5, 100));
       end
     join
+
+    // cells of one and two atoms with both ready inputs low for a long time, so that reads
+    // in flight meet full output buffers, then each stream released alone and both together
+    set_grid(8, 4, 2);
+    for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 1 + cell_id % 2;
+    ready_percent_tower = 0;
+    ready_percent_plate = 0;
+    open_step(3, 6'h3F, "credits");
+    for (int cell_id = 0; cell_id < 16; cell_id++)
+      sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, cell_count[cell_id], 0));
+    wait_cycles(600);
+    if (pair_tower_valid !== 1'b1 || pair_plate_valid !== 1'b1) fail("no pair waits on a stream held by ready");
+    for (int round = 0; round < 6; round++) begin
+      ready_percent_tower = round % 3 == 1 ? 0 : 100;
+      ready_percent_plate = round % 3 == 0 ? 0 : 100;
+      wait_cycles(3 + 5 * round);
+      ready_percent_tower = 0;
+      ready_percent_plate = 0;
+      wait_cycles(200);
+    end
     ready_percent_tower = 100;
     ready_percent_plate = 100;
+    wait_step_done(3000, "credits");
     stop_links();
   endtask
 
