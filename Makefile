@@ -1,0 +1,32 @@
+SHELL := /bin/bash
+ROOT := $(abspath .)
+SIGNOFF_CONFIG = signoff/moorea_imp.toml
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+
+.PHONY: ci ci-signoff ci-early ci-flow model four-state four-state-bad signoff views clean
+
+# every landing: lock, design and bench (mutants too), then the flow through
+# global placement, the early constraint check and the floorplan check
+ci: ci-signoff ci-flow ci-early floorplan_check four-state
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+ci-flow: place
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(MOOREA_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+model:
+	$(MAKE) -C models model
+
+four-state:
+	tests/four_state/run.sh
+
+four-state-bad:
+	tests/four_state/run.sh --bad
+
+clean:
+	rm -rf build/flow build/signoff build/model build/four_state

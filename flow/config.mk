@@ -1,0 +1,57 @@
+export MOOREA_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export MOOREA_ROOT := $(abspath $(MOOREA_FLOW)/..)
+
+export DESIGN_NAME = moorea_imp
+export DESIGN_NICKNAME = moorea_imp
+export PLATFORM = asap7
+export NUM_CORES = 8
+
+# design sources, the behavioural SRAM models in rtl/models stay out
+export MOOREA_RTL ?= $(sort $(wildcard $(MOOREA_ROOT)/rtl/*.sv) $(wildcard $(MOOREA_ROOT)/rtl/cells/*.sv))
+export VERILOG_FILES = $(MOOREA_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export MOOREA_SDC = $(MOOREA_ROOT)/constraints/func.sdc
+export SDC_FILE = $(MOOREA_SDC)
+
+# macros
+export MOOREA_LIB_DIR ?= $(MOOREA_ROOT)/build/flow/lib
+export MOOREA_MACROS = fakeram_256x128 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(MOOREA_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MOOREA_MACROS),$(MOOREA_LIB_DIR)/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 888
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+
+# floorplan, an L whose northeast notch belongs to the torus router
+# the outline holds the first synthesis (37,870 um2 of cells and SRAMs) at 53% of the L
+export DIE_AREA = 0 0 312.012 312.12
+export CORE_AREA = 2.16 2.16 309.852 309.96
+export MOOREA_NOTCH_WIDTH = 0.45
+export MOOREA_NOTCH_HEIGHT = 0.55
+export MOOREA_UTILIZATION = 0.53
+export POST_FLOORPLAN_TCL = $(MOOREA_FLOW)/floorplan.tcl
+export PDN_TCL = $(MOOREA_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(MOOREA_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(MOOREA_FLOW)/place.tcl
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MOOREA_FLOW)/cts.tcl
+export POST_CTS_TCL = $(MOOREA_FLOW)/cts.tcl

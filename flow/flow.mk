@@ -1,0 +1,44 @@
+MOOREA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+MOOREA_WORK ?= $(MOOREA_ROOT)/build/flow
+MOOREA_RESULTS = $(MOOREA_WORK)/results/asap7/moorea_imp/base
+MOOREA_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# DFFHQx4 has no scan twin, and the platform overwrites a DONT_USE_CELLS set in the design configuration
+ORFS = nice $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(MOOREA_ROOT)/flow/config.mk WORK_HOME=$(MOOREA_WORK) \
+	MOOREA_LIB_DIR=$(MOOREA_WORK)/lib NUM_CORES=8 \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+MOOREA_MACRO_LIBS = $(MOOREA_WORK)/lib/fakeram_256x128.lib $(MOOREA_WORK)/lib/fakeregfile_32x46.lib
+
+.PHONY: synth floorplan place floorplan_check floorplan_check_bad
+
+$(MOOREA_WORK)/lib/%.lib: $(MOOREA_PLATFORM)/lib/NLDM/%.lib $(MOOREA_ROOT)/flow/liberty_without_power.py
+	mkdir -p $(dir $@)
+	python3 $(MOOREA_ROOT)/flow/liberty_without_power.py $< $@
+
+# ORFS does not see the hook scripts, so floorplan and placement always start afresh
+synth: $(MOOREA_MACRO_LIBS)
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) clean_place
+	$(ORFS) place
+
+# placed database against the floorplan and scan targets
+MOOREA_CHECK = cd $(MOOREA_ROOT) && export MOOREA_CONFIG=$(MOOREA_ROOT)/flow/config.mk
+MOOREA_OPENROAD = nice openroad -exit -no_splash -threads 8
+
+floorplan_check:
+	$(MOOREA_CHECK) && MOOREA_DATABASE=$(MOOREA_RESULTS)/3_place.odb $(MOOREA_OPENROAD) tests/floorplan_check/check.tcl
+
+# the same check on a copy spoiled on purpose, which must fail
+floorplan_check_bad:
+	$(MOOREA_CHECK) && MOOREA_DATABASE=$(MOOREA_RESULTS)/3_place.odb MOOREA_SPOILED=$(MOOREA_WORK)/spoiled.odb \
+		$(MOOREA_OPENROAD) tests/floorplan_check/spoil.tcl
+	$(MOOREA_CHECK) && ! MOOREA_DATABASE=$(MOOREA_WORK)/spoiled.odb $(MOOREA_OPENROAD) tests/floorplan_check/check.tcl

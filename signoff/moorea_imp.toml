@@ -1,0 +1,57 @@
+include = "signoff/moorea_imp.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/flow/results/asap7/moorea_imp/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/moorea_imp/base/6_final.odb"
+gds = "build/flow/results/asap7/moorea_imp/base/6_final.gds"
+
+# run-time copies without power groups, so that each macro counts only its stated power
+[[macro]]
+name = "fakeram_256x128"
+lib = { typical = "build/flow/lib/fakeram_256x128.lib" }
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lib = { typical = "build/flow/lib/fakeregfile_32x46.lib" }
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 24 chains are stitched after global placement"
+
+# gray pointers, each bit through a two-stage bit_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_lane_buffer.write_gray*", "*u_lane_buffer.read_gray*"]
+reason = "lane buffer write and read pointers in Gray code, one bit changes per step"
+
+# lane resets into core_clk, synchronised for assertion and release
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_rst_n_*"]
+modes = ["func"]
+reason = "lane reset, an outside pin, reaches the core through a two-stage bit_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n_*"]
+modes = ["func"]
+reason = "resets, asserted asynchronously and released through reset_sync in each domain"
