@@ -26,10 +26,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports take 356 ps against the mean arrival of their chain's clock
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
 
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }

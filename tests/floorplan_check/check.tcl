@@ -106,7 +106,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend routing_layers [$layer getName]
     }
 }
-set open_layers [lmap layer $routing_layers {expr {$layer in $blocked ? [continue] : $layer}}]
+set open_layers {}
+foreach layer $routing_layers {
+    if {$layer ni $blocked} {
+        lappend open_layers $layer
+    }
+}
 verdict [expr {[llength $open_layers] == 0}] "routing blockage over the notch on every layer" "(open: $open_layers)"
 
 # pins
