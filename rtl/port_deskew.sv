@@ -25,6 +25,7 @@ module port_deskew #(
 
   localparam int QUEUE_DEPTH = 3;
   localparam int HOLD_LIMIT = 16;
+  localparam int STARVE_CYCLES = 4;
   localparam int PACKET_SLOTS = 8;
 
   function automatic logic [31:0] crc_serial(input logic [31:0] state, input logic [63:0] data);
@@ -66,6 +67,10 @@ module port_deskew #(
   logic [1:0]                         pop;
   logic                               aligned;
   logic [4:0]                         hold_count;
+  logic                               hold_drop;
+  logic [1:0]                         starve_count;
+  logic                               one_lane_empty;
+  logic                               starved;
   logic                               phase;
   logic                               both_valid;
   logic                               both_marker;
@@ -162,12 +167,18 @@ module port_deskew #(
   assign sequence_equal = head_sequence[0] == head_sequence[1];
   assign marker_held = (head_valid[0] && head_marker[0]) != (head_valid[1] && head_marker[1]);
   assign hold_expired = hold_count == 5'(HOLD_LIMIT);
+  assign hold_drop = marker_held && both_valid && hold_expired;
+  assign one_lane_empty = head_valid[0] != head_valid[1];
+  assign starved = aligned && one_lane_empty && starve_count == 2'(STARVE_CYCLES - 1);
   assign misaligned = both_valid && ((head_marker[0] != head_marker[1]) || (both_marker && !sequence_equal));
   assign pair_marker = both_marker && sequence_equal;
   assign pair_data = aligned && both_valid && !head_marker[0] && !head_marker[1];
 
   // while aligning, a lane whose head is not a marker is discarded, and a marker waits for its
   // partner for 16 discarded words and is dropped when a seventeenth would be needed
+  // a held marker also waits while the partner lane has no words. A drop on a timeout would
+  // leave the holding lane with a backlog that only skip words drain, and the partner's next
+  // marker or an overflow of the holding lane ends the wait anyway.
   // two markers with unequal sequence are both consumed, aligned or not: the older one is
   // stale or corrupt, and the partner of the newer one lies behind stale words or was already
   // read, so holding it would fail and leave its lane up to 16 words behind, which only the
@@ -177,23 +188,31 @@ module port_deskew #(
       pop[0] = both_valid && head_marker[0] == head_marker[1];
       pop[1] = both_valid && head_marker[0] == head_marker[1];
     end else begin
-      pop[0] = head_valid[0] && (!head_marker[0] || both_marker || (marker_held && both_valid && hold_expired));
-      pop[1] = head_valid[1] && (!head_marker[1] || both_marker || (marker_held && both_valid && hold_expired));
+      pop[0] = head_valid[0] && (!head_marker[0] || both_marker || hold_drop);
+      pop[1] = head_valid[1] && (!head_marker[1] || both_marker || hold_drop);
     end
   end
 
+  // an aligned port restarts when one lane has had no word for 4 cycles, so that the other
+  // lane is drained instead of overflowing and unlocking as well
   always_ff @(posedge clk) begin
     if (reset) begin
       aligned <= 1'b0;
       hold_count <= '0;
+      starve_count <= '0;
       phase <= 1'b0;
       slot_new <= 1'b0;
       restart_new <= 1'b0;
     end else begin
       slot_new <= pair_data && phase;
-      restart_new <= aligned && misaligned;
+      restart_new <= aligned && (misaligned || starved);
+      if (aligned && one_lane_empty) begin
+        starve_count <= starve_count + 2'd1;
+      end else begin
+        starve_count <= '0;
+      end
       if (aligned) begin
-        if (misaligned) begin
+        if (misaligned || starved) begin
           aligned <= 1'b0;
           phase <= 1'b0;
         end else if (pair_marker) begin
@@ -206,10 +225,10 @@ module port_deskew #(
           aligned <= 1'b1;
           phase <= 1'b0;
         end
-        if (!marker_held) begin
+        if (!marker_held || hold_drop) begin
           hold_count <= '0;
         end else if (both_valid) begin
-          hold_count <= hold_expired ? 5'd0 : hold_count + 5'd1;
+          hold_count <= hold_count + 5'd1;
         end
       end
     end
