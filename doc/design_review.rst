@@ -5,8 +5,10 @@ Moorea-IMP Design Review
 The plan was reviewed against the requirements alone before design work started, by
 working concrete cases through it. Rows R1 to R13 are the faults found then. Rows S1 to
 S6 are further cases found later by reading the plan, each fixed in the plan before
-the RTL concerned. Bench runs are named as in the *Moorea-IMP Design Plan*, section
-Verification.
+the RTL concerned. Row T1 is a fault found in bench runs after the RTL was written,
+whose fix changed the crossbar architecture. Bench runs are named as in the *Moorea-IMP
+Design Plan*, section Verification: workload, ppm (+100 and -100), resets, errors,
+capacity, steps and backpressure.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,14 @@ Verification.
      - Every deskew restart in the middle of a packet rewinds the port's FIFO write
        pointer to its commit pointer and flushes the transport.
      - errors (marker loss in mid-packet), resets
+   * - T1
+     - With one bank grant per FIFO head per cycle, a head waited at its FIFO for its
+       bank. A heavily loaded region topped out near 3.0 grants per cycle against 2.8
+       to 2.9 records per cycle arriving, so the FIFOs filled and whole packets were
+       voided. The capacity run and a workload with two plate cells lost records.
+     - high
+     - A head reserves its slot at once, in port order among heads of one cell, and
+       its record waits in a 4-entry write buffer per port. Each bank takes one
+       buffered entry per cycle, fullest FIFO first (10 or more slots), then round
+       robin. This change has not yet had a separate review of the plan.
+     - capacity, workload

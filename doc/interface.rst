@@ -199,18 +199,22 @@ The deskew of port p pops lanes A and B from their buffers.
 
 While unaligned it discards each lane's words until the lane's head is a marker. When
 one head is a marker and the other is not, it holds the marker and discards the other
-lane's words. If 16 words are discarded on the other lane while a marker is held, the
-held marker is dropped and the search goes on. When both heads are markers with equal
-frame sequence, the port is aligned and both markers are consumed. With unequal
-sequences the marker with the older sequence is discarded and the search goes on. A
-sequence a is older than b when (a - b) taken as a signed 8-bit number is negative.
+lane's words. A held marker waits while the other lane has no word. Up to 16 words of
+the other lane are discarded behind a held marker, and when a 17th would be needed the
+held marker is dropped together with that word and the search goes on. When both heads
+are markers, both are consumed. With equal frame sequence the port is then aligned,
+and with unequal sequence the search goes on.
 
 While aligned it pops both lanes together whenever both have a word. The port word is
 {lane B, lane A}, lane A in bits [31:0]. Two markers with equal sequence are consumed
-and restart the slot framing. A marker on one lane only, or two markers with unequal
-sequence, starts a deskew restart: the port is unaligned again. A lane that unlocks is
-seen as a missing marker. While either lane of the port is in reset, the deskew is held
-in reset. A port tolerates up to 16 words of skew between its lanes.
+and restart the slot framing. Two markers with unequal sequence are both consumed and
+start a deskew restart, which makes the port unaligned again. A marker on one lane only
+starts a restart and stays at its lane's head. An aligned port also restarts in the
+fourth consecutive cycle in which one lane has no word while the other has words. The
+search then drains the other lane, which would otherwise fill its buffer behind a
+stalled partner and unlock as well. A lane that unlocks delivers no words and so causes
+such a restart. While either lane of the port is in reset, the deskew is held in reset.
+A port tolerates up to 16 words of skew between its lanes.
 
 Slots and packets
 =================
@@ -402,8 +406,9 @@ The atoms of a cell are striped over the K banks of its region. Atom k of cell c
 region slot base(c) + k, in bank slot mod K of its region at row slot / K. Banks 0 to
 K-1 are the tower banks and K to 2K-1 the plate banks. Atom k of a cell is the k-th
 record of that cell to be given a slot in the current step. Within one port the slots
-follow arrival order. Between ports the order is set by the allocation and is not
-defined at the ports.
+follow arrival order. Heads of one cell that reserve in the same cycle take slots in
+port order. Beyond that the order between ports depends on arrival times and is not
+defined at the ports. Expected counts and bases are 11 bits wide.
 
 A record for a cell whose expected count has already been reached is dropped, and so is
 every record of a cell with an expected count of 0. A cell that loses a record never
@@ -502,9 +507,17 @@ Requests that meet
      - Allowed. They change only the shadow registers and are used by the next
        activation.
    * - ports competing for one bank
-     - One write per bank per cycle. Heads are served in a round-robin order whose
-       start moves by one port every cycle. Heads of one cell take consecutive slots
-       in that order. A head that loses waits and asks again. No record is lost.
+     - A FIFO head reserves its cell's next slot at once, while its port's 4-entry
+       write buffer has a free entry, and heads of one cell in one cycle take
+       consecutive slots in port order. The record waits in the write buffer. Each
+       bank takes one buffered entry per cycle, first from ports whose record FIFO
+       holds 10 or more slots, then in a round-robin order whose start moves by one
+       port every cycle, and within a port the lowest entry. An entry that loses asks
+       again. A record is lost only when its FIFO overflows, and then its packet is
+       discarded whole. Skewed traffic can cause this: when the cells' first banks
+       coincide (for example all 64 cells with bases on multiples of 4) and their
+       atoms arrive shuffled at full load on six ports into one region, records can
+       be lost.
    * - a crossbar write against a scheduler read on one bank
      - The write has priority. The scheduler sees the write one cycle ahead and delays
        its read, so the two never meet at the macro.
@@ -522,7 +535,8 @@ Requests that meet
    * - a commit of a port outside the port mask
      - Not waited for, and removed at activation if valid.
    * - a record for a complete cell
-     - Dropped.
+     - Dropped at the address stage, one cycle after its reservation. It is neither
+       written nor counted.
    * - a record that reaches a FIFO head while no step runs
      - Waits at the head and is stored in the next step.
 
@@ -549,8 +563,10 @@ rises.
        port is discarded, and so are configuration writes of the port not yet applied.
        Committed packets already in the FIFO, the registers and the running step are
        kept. The other lane of the port is not reset, but it is not read while the
-       port is in reset, and if its buffer fills it unlocks. The port realigns after
-       both lanes are locked, at least 2,049 words after the reset.
+       port is in reset, and if its buffer fills it unlocks. The reset lane locks at
+       the second marker that it receives after the reset, and the port realigns at
+       the third, at least 4,097 words after the reset. The payload after that marker
+       is carried.
      - 4 cycles of ``rx_clk_N`` and 4 of ``core_clk``
    * - ``core_rst_n``
      - Everything is cleared: every lane's rx side and read side, every port, FIFO and
@@ -581,6 +597,10 @@ ready inputs at 1.
 
    * - From and to
      - Cycles of ``core_clk``
+   * - ``rx_clk_N`` edge that samples a cell's last lane word, lanes in phase with
+       ``core_clk`` and the port idle, to the cycle of that atom's bank write
+       (``we_in`` high at the macro)
+     - 28
    * - last bank write of a cell (cycle 0) to the first bank read of a pair that holds
        it, when its partner cells were picked before
      - 4

@@ -56,7 +56,8 @@ and the pair scheduler sweeps tower and plate cell pairs as their cells complete
    * - ``import_crossbar``
      - 1
      - ``core_clk``
-     - transport from the leg, record FIFOs with packet commit, slot reservation, bank writes
+     - transport from the leg, record FIFOs with packet commit, slot reservation, write
+       buffers, bank arbitration and writes
    * - ``atom_bank``
      - ``NUM_BANKS``
      - ``core_clk``
@@ -132,8 +133,9 @@ as a power of two, tower cell count, plate dimensions), the port mask and the ex
 atom count of each of the 64 cells. Tower cells are numbered from 0 and plate cells
 follow. The base address of each cell is the sum of the expected counts of the cells
 before it in its region. It is recomputed after every shadow write at 4 cells per
-cycle, so in at most 16 cycles, and a write during a recomputation restarts it. A
-configuration whose tower or plate total exceeds NUM_BANKS/2 x 256 atoms is refused,
+cycle, so in at most 16 cycles, and a write during a recomputation restarts it. Bases
+and expected counts are 11 bits wide, enough for a region of 1,280 atoms at
+``NUM_BANKS`` = 10. A configuration whose tower or plate total exceeds NUM_BANKS/2 x 256 atoms is refused,
 so addresses never wrap.
 
 Each port opens its traffic for a step with a commit slot. The commit carries the step
@@ -169,23 +171,56 @@ of cell c takes region slot base(c) + k, which lies in bank slot mod K at row sl
 Consecutive records of a cell therefore go to consecutive banks. Banks 0 to K-1 hold
 the tower and banks K to 2K-1 the plate.
 
-Allocation takes one cycle. Every FIFO head that holds a committed atom record requests
-while a step runs. Heads that carry the same cell in one cycle are ranked in this
-cycle's round-robin order, and each takes the bank of its cell's next slot plus its
-rank. A head loses when an earlier head of its region asks for the same bank, and a
-head also waits when an earlier head of its own cell has lost, so the slots of a cell
-are taken in order without gaps. Granted heads pop. The round-robin start rotates by
-one port every cycle. In the next cycle the row is computed from the cell's base and
-reserved count, and the bank is written in the cycle after that. Without the ranking,
-every head of one cell would ask for the same next bank, and six ports sending one cell
-would share one write per cycle and lose records.
+Every FIFO head that holds a committed atom record requests while a step runs. It
+reserves its cell's next slot in the same cycle, provided its port's write buffer has a
+free entry, and pops at once. Reservation never waits for a bank, so a busy bank holds
+up only the records that need it and not the FIFO behind them. Heads that carry the
+same cell in one cycle are ranked in port order, lowest port first, and each takes the
+slot after those of the heads ranked before it. The order is free, because the order of
+a cell's atoms between ports is not defined.
+
+The reserved record is written into its port's write buffer of 4 entries. In the next
+cycle the address stage computes the row from the cell's base and reserved count, and
+a record whose cell has no slot left, because the cell is already complete, is dropped
+there. From the cycle after that the entry asks for its bank. Each bank takes one
+buffered entry per cycle. Ports whose record FIFO holds 10 or more slots are served
+first, then the others in a round-robin order whose start moves by one port every
+cycle, and within a port the lowest entry wins. The fullest FIFOs go first because the
+links cannot be stalled and a full FIFO loses a whole packet. An entry that loses asks
+again in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 0
+     - head reserves its slot and bank and pops, record taken into a free write buffer
+       entry
+   * - 1
+     - address stage, row computed, record for a complete cell dropped
+   * - 2
+     - entry valid, bank arbitration
+   * - 3
+     - winner registered, ``bank_write_next`` high, row and data selected
+   * - 4
+     - bank write (``we_in`` high at the macro)
 
 Bank writes take priority over scheduler reads, because the links cannot be stalled.
-The crossbar publishes a registered mask of the banks that it will write in the next
-cycle, and the scheduler never reads those banks then. A record for a cell that is
-already complete is dropped at address computation, and a record outside both boxes is
-dropped by the classifier, so a step that loses records never completes. A packet that
-finds its FIFO full is discarded whole at its commit strobe.
+The crossbar publishes ``bank_write_next``, a registered mask of the banks that it will
+write in the next cycle, and the scheduler never reads those banks then. A record
+outside both boxes is dropped by the classifier. A step that loses records never
+completes. A packet that finds its FIFO full is discarded whole at its commit strobe.
+
+The write buffers absorb short runs of records that need one bank, but not traffic in
+which the first banks of many cells coincide. When the cells' bases are skewed onto the
+same banks (for example all 64 cells with bases on multiples of 4, so that at K = 4
+every cell starts in the first bank of its region) and their atoms arrive shuffled at
+full load on six ports into one region, the write buffers fill with entries for the
+same banks, reservation stops and records can be lost. This was found in a cycle model
+of the crossbar, not in the bench runs. Covering such traffic would need a larger
+write buffer or another mapping from slot to bank.
 
 Completion and pair sweep
 =========================
@@ -266,9 +301,15 @@ takes a 10% derate and every figure that rests on them is an estimate. The proje
 keeps its own behavioral model of ``fakeregfile_32x46``.
 
 The record FIFO holds 16 slots. A packet becomes visible only after its eighth slot, so
-one packet of 8 slots must be able to arrive while the previous one drains. The
-crossbar drains a committed packet at up to one record per cycle, twice the arrival
-rate, so two packets suffice when bank collisions cost single cycles.
+one packet of 8 slots must be able to arrive while the previous one drains. A head
+reserves up to one record per cycle, twice the arrival rate, while its write buffer has
+room, so two packets suffice when bank waits are short. Priority starts at 10 slots,
+which leaves 6 slots, or 12 cycles at full link load, before the FIFO overflows.
+
+A write buffer entry is held from the cycle after its reservation until the cycle in
+which it wins its bank, two cycles when the bank is free. A port that reserves in every
+cycle therefore uses two of its four entries, and the other two cover waits for busy
+banks.
 
 Each output buffer holds 4 entries, the port register included. The credit loop runs
 through four registers: the issue decision, the bank read, the output register and the
@@ -607,8 +648,9 @@ Timing budget
 About 700 ps of logic and wire remain, roughly 20 gate levels. Long wires cost about
 0.5 ps per um with repeaters, so no path crosses more than about 300 um in one cycle,
 which is why the leg transport has two register stages. The ready pick (a 64-bit
-priority select with its mask), the CRC-32 over 64 bits, the 6-way allocation with its
-multiplexers and the 32-bit bound compares each fit in one cycle. Paths that start at a
+priority select with its mask), the CRC-32 over 64 bits, the 6-way slot ranking, the
+arbitration of each bank over 24 write buffer entries and the 32-bit bound compares each
+fit in one cycle. Paths that start at a
 macro take the 10% derate of its typical view. Hold is checked with 8 ps of uncertainty
 at SS and FF. Flops are LVT, and SLVT is used only where timing needs it, for at most
 32% of cells.
@@ -679,7 +721,9 @@ plate atom pair of the configured cells exactly once. Its runs are listed below.
      - at least 0.99
    * - ``completion_cycles``
      - largest count of cycles from a cell's last bank write to the first read of a
-       pair that holds it, with the scheduler idle and no bank conflict
+       pair that holds it, with the scheduler idle and no bank conflict, measured at
+       the pins less the 28 cycles of the front path and the 2 cycles from bank read to
+       the pins
      - at most 5
 
 Two Murphi models check the protocols at the smallest size at which requests collide.
