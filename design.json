@@ -4,6 +4,7 @@
   "rtl/moorea_pkg.sv",
   "rtl/atom_bank.sv",
   "rtl/bank_allocator.sv",
+  "rtl/bank_write_buffer.sv",
   "rtl/bit_sync.sv",
   "rtl/clock_gate.sv",
   "rtl/clock_mux.sv",
@@ -173,7 +174,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 20,
+  "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
