@@ -5,10 +5,11 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: ci ci-signoff ci-early ci-flow model four-state four-state-bad signoff views clean
+.PHONY: ci ci-signoff ci-early ci-flow model four-state four-state-bad clean
 
-# every landing: lock, design and bench (mutants too), then the flow through
-# global placement, the early constraint check and the floorplan check
+# every landing: lock, design, bench and mutants, then the flow through
+# placement, the early constraint check, the floorplan check and the
+# four-state reset simulation
 ci: ci-signoff ci-flow ci-early floorplan_check four-state
 
 ci-signoff:
