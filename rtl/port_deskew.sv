@@ -274,9 +274,14 @@ module port_deskew #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_member) begin
-      crc_shares[slot_index*4 +: 4] <= slot_reg[124:121];
+  // crc share gathering
+  // each share nibble gets its own constant-index write, because a variable part-select
+  // into crc_shares is read back from the yosys netlist as an out-of-range select
+  for (genvar share = 0; share < PACKET_SLOTS; share++) begin : g_share
+    always_ff @(posedge clk) begin
+      if (slot_member && slot_index == 3'(share)) begin
+        crc_shares[share*4 +: 4] <= slot_reg[124:121];
+      end
     end
   end
 
