@@ -45,7 +45,12 @@ global_route: cts
 	$(ORFS) clean_route
 	$(ORFS) grt
 
+# the first pass of the detailed route had passed 47 GB at 80% in run r8, so the stage
+# stops at once where memory and swap together cannot hold about 60 GB
+ROUTE_MEMORY_KB = 60000000
+
 route: cts
+	awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTE_MEMORY_KB)) {print "route: memory and swap below $(ROUTE_MEMORY_KB) kB"; exit 1}}' /proc/meminfo
 	$(ORFS) clean_route
 	$(ORFS) route
 
