@@ -292,6 +292,9 @@ dict for {lane flops} $captures {
     puts "cts: [llength [lsort -unique $flops]] capture registers of lane $lane on [$root getName]"
 }
 
+source $::env(MOOREA_FLOW)/scan.tcl
+scan_restitch_by_leaf
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MOOREA_SDC)

@@ -131,7 +131,8 @@ proc scan_connect {chain index} {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
         if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain_${index}_[incr ::scan_new_nets]"]
+            while {[$block findNet "scan_chain_${index}_[incr ::scan_new_nets]"] ne "NULL"} {}
+            set previous [odb::dbNet_create $block "scan_chain_${index}_$::scan_new_nets"]
             [$flop findITerm QN] connect $previous
         }
     }
@@ -186,4 +187,100 @@ proc scan_stitch_chains {} {
         puts [format "scan: chain %2d, %5d flops, ends on %s" $index [llength $chain] [[lindex $chain end] getName]]
         incr index
     }
+}
+
+# scan flops of chain index, from scan_in to scan_out, through the buffers that repair added
+proc scan_chain_flops {index} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set flops {}
+    while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            utl::error FLW 916 "scan chain $index is broken at net [$net getName]"
+        }
+        if {[string match SDFH* [[$driver getMaster] getName]]} {
+            set flops [linsert $flops 0 $driver]
+            set net [[$driver findITerm SI] getNet]
+        } else {
+            set net [moorea_pin_net $driver input]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 917 "scan chain $index is open at [$driver getName]"
+        }
+    }
+    return $flops
+}
+
+proc scan_remove_dead_buffer {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} return
+    set input [moorea_pin_net $driver input]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+        scan_remove_dead_buffer $input
+    }
+}
+
+# after the tree each chain keeps its flops but takes them leaf by leaf, so that a shift
+# hop crosses between two clock leaves, whose arrivals differ by up to the skew, only once
+# a leaf; the hops inside a leaf then need no hold buffers
+proc scan_restitch_by_leaf {} {
+    set block [ord::get_db_block]
+    set ::scan_new_nets 0
+    set total_hops 0
+    set crossing_hops 0
+    for {set index 0} {$index < 24} {incr index} {
+        set flops [scan_chain_flops $index]
+        set leaves {}
+        foreach flop $flops {
+            dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set keyed {}
+        dict for {leaf members} $leaves {
+            set xs [lmap flop $members {lindex [$flop getLocation] 0}]
+            set ys [lmap flop $members {lindex [$flop getLocation] 1}]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set strip [expr {int([moorea_microns $y] / 20.0)}]
+            lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $members]
+        }
+        set order {}
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+            lappend order {*}[scan_order [lindex $entry 2]]
+        }
+        set order [scan_fit_end $order]
+
+        set old_nets {}
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            lappend old_nets [$si getNet]
+            $si disconnect
+        }
+        set output [$block findBTerm "scan_out\[$index\]"]
+        lappend old_nets [$output getNet]
+        $output disconnect
+        scan_connect $order $index
+        foreach net [lsort -unique $old_nets] {
+            scan_remove_dead_buffer $net
+        }
+
+        set previous ""
+        foreach flop $order {
+            set leaf [[$flop findITerm CLK] getNet]
+            if {$previous ne "" && $previous ne $leaf} {
+                incr crossing_hops
+            }
+            set previous $leaf
+            incr total_hops
+        }
+    }
+    puts "scan: chains stitched again by clock leaf, $crossing_hops of $total_hops hops between leaves"
 }
