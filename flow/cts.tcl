@@ -295,6 +295,10 @@ dict for {lane flops} $captures {
 source $::env(MOOREA_FLOW)/scan.tcl
 scan_restitch_by_leaf
 
+# the new chain ends drive long unbuffered wires to the scan_out pins
+estimate_parasitics -placement
+repair_design
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MOOREA_SDC)

@@ -239,6 +239,11 @@ proc scan_restitch_by_leaf {} {
     set crossing_hops 0
     for {set index 0} {$index < 24} {incr index} {
         set flops [scan_chain_flops $index]
+
+        # strips of leaves from the farthest to the nearest of the scan_out pin, which is
+        # timed in the functional mode against its chain's clock
+        set pin_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set leaves {}
         foreach flop $flops {
             dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
@@ -249,11 +254,11 @@ proc scan_restitch_by_leaf {} {
             set ys [lmap flop $members {lindex [$flop getLocation] 1}]
             set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
             set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            set strip [expr {int([moorea_microns $y] / 20.0)}]
+            set strip [expr {int([moorea_microns [expr {abs($y - $pin_y)}]] / 20.0)}]
             lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $members]
         }
         set order {}
-        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
             lappend order {*}[scan_order [lindex $entry 2]]
         }
         set order [scan_fit_end $order]
