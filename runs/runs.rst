@@ -113,12 +113,33 @@ where their figures come from, and no run has reached GDS.
      - not recorded
    * - r8, route
      - b05c83d (flow 4a4725d)
-     - global route; detailed route stopped at 70% (out of memory)
+     - global route; detailed route out of memory twice, then with swap two passes
+       and stopped by hand
      - not read
      - not read
      - not read
      - 0
-     - 29,719 open at 70% of the first pass
+     - 60,005 after the first pass, 9,319 after the second
+     - 160,752 / not counted
+     - not recorded
+   * - r9, tree
+     - b05c83d (flow b950dda, clean checkout)
+     - clock tree
+     - -272.7 at ``scan_out[0]``, 18 endpoints (flow's repair, SS)
+     - -1,779
+     - met within the 15 ps margin (9,995 hold buffers)
+     - not run
+     - not run
+     - 160,752 / not counted
+     - +1.8% hold buffers
+   * - r9, route
+     - b05c83d (flow b950dda, clean checkout)
+     - global route, detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - see ``r9_release.rst``
      - 160,752 / not counted
      - not recorded
 
@@ -127,8 +148,10 @@ figures are pessimistic by the same fault. From r2b on, timing comes from
 ``flow/report_placed.tcl``, and from r3 on the flow itself also works from the right
 SDC. The records are ``r1_trial_placement.rst``, ``r2_reserved_slots.rst``,
 ``r3_write_select.rst`` (r2b and r3), ``r5_placed_timing.rst`` (r4 and r5) and
-``r6_clock_tree.rst`` (the first trees of r5 and r6) and ``r8_clock_gates.rst``
-(tree experiments A to I, run r8 and the bench fix found by the synthesized netlist). From the tree rows on, timing is
+``r6_clock_tree.rst`` (the first trees of r5 and r6), ``r8_clock_gates.rst``
+(tree experiments A to I, run r8 and the bench fix found by the synthesized netlist),
+``r8_route.rst`` (the memory of the detailed route) and ``r9_release.rst`` (the clean
+``make signoff`` run on the frozen outline). From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
 RTL freeze
