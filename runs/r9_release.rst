@@ -67,3 +67,105 @@ Global route
 
 No overflow, 2,184,112 um of wire. Layer usage M2 49.1%, M3 48.4%, M4 37.4%, M5 26.4%,
 M6 29.3%, M7 7.3%.
+
+Detailed route
+--------------
+
+With the 40 GB swap file (``r8_route.rst``) the router ran alone on 8 threads and ended
+clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 63,120
+     - 9,818
+     - 7,672
+     - 268
+     - 38
+     - 6
+     - 6
+     - 0
+
+It took 2 h 17 min with a peak of 48.9 GB. Fill, the final report, GDS and the hand-off
+views followed without error.
+
+.. image:: r9_final.png
+   :width: 300
+
+Sign-off
+--------
+
+``signoff run`` in both modes and all corners, as far as it had reported when this record
+was written (the timing audits were still running):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, coverage, mutants, size, design
+     - pass (mutants: the two known survivors)
+   * - gatesim on the final netlist
+     - pass
+   * - equiv, structure, placement, macros, grid, antenna, parasitics, corners, power
+     - pass
+   * - drc
+     - pass (102,565 markers in 17 rules that stock blocks also break, not judged; 205
+       of 1,024 windows)
+   * - lvs
+     - pass (metal and vias traced to the cells' pins; SRAMs as LEF pins)
+   * - crossings
+     - one unlisted crossing: lane 10's top read pointer bit, which synthesis kept under
+       the binary pointer's name
+   * - rtl
+     - 5,966 of 37,804 registers not proved equal to the RTL, 162 RTL registers without
+       a partner
+   * - electrical
+     - 1,991 pins over the slew limit at SS (worst 1.254 ns, at a scan SI pin), 23 over the
+       capacitance limit
+   * - slack
+     - setup -442 ps at SS (2,520 endpoints), hold -260 ps at SS and -315 ps at FF (675
+       endpoints), pulse width -311 ps
+
+The own reports on the routed database with its SPEF: core_clk at SS 359.7 to 827.8 ps
+(468.0 ps of skew), at FF 249.4 to 667.6 ps; every rx_clk passes (at most 177.5 ps,
+77.3 ps of skew). Gray buses: 22 of 24 pass, lane 5's write bus has a 760.0 ps bit and
+671.0 ps of spread, lane 1's read bus 437.1 ps and 328.4 ps. SLVT share 7.12% of 173,322
+standard cells.
+
+Causes read so far
+------------------
+
+The worst setup, hold and pulse width paths all pass the registers of one clock gate
+clone, ``u_import_crossbar.u_write_buffer.g_entry[21].u_gate.u_icg_clone7``. Its routed
+net to 18 registers carries 69.6 fF, and the slew at the registers is 698 ps, so their
+clock arrives at 828 ps against 520 ps estimated after the tree:
+
+::
+
+     4   59.7   29.1   92.8  434.5 ^ clkbuf_leaf_252_core_clock/Y (BUFx24_ASAP7_75t_SL)
+    18   69.6  255.3  164.8  599.2 ^ u_import_crossbar.u_write_buffer.g_entry[21].u_gate.u_icg_clone7/GCLK (ICGx3_ASAP7_75t_SL)
+               697.9  228.5  827.8 ^ u_import_crossbar.u_write_buffer.g_entry[21].data[41]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The gated nets are not part of the tree builder's nets, and no repair ran after the tree
+(the flow skips repair at global route), so nothing bounded their routed slew. The slew
+misses at SI pins are the restitched chain nets, which r9 left unbuffered; b2b3cbe adds
+``repair_design`` after the restitch. The next run needs both: gated nets under a slew
+repair after the restitch, and a repair with the routed parasitics as the ECO stage.
+
+Not done
+--------
+
+The scan shift simulation, the four-state simulation and the floorplan check of
+``make signoff`` had not run when this record was written, and the sign-off verdict was
+not yet printed.
