@@ -83,9 +83,10 @@ for gate in $(grep -o "\bICGx[0-9a-zA-Z]*_ASAP7_75t_[A-Z]*\b" "$netlist" | sort 
 done
 
 # build
+# the tree builder's load cells (clkload*) leave their outputs open
 started=$SECONDS
 timeout "$build_limit" nice verilator --binary --timing -j 4 --top-module scan_shift_tb \
-  --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-SPECIFYIGN \
+  --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-SPECIFYIGN -Wno-PINMISSING \
   --Mdir "$build/obj" -o scan_shift_sim \
   "$here/scan_shift_tb.sv" "$netlist" "$root"/rtl/models/*.sv \
   "${combinational[@]}" "$sequential" "${gates[@]}" > "$build/build.log" 2>&1
