@@ -132,15 +132,15 @@ where their figures come from, and no run has reached GDS.
      - not run
      - 160,752 / not counted
      - +1.8% hold buffers
-   * - r9, route
+   * - r9, final
      - b05c83d (flow b950dda, clean checkout)
-     - global route, detailed route
-     - not read
-     - not read
-     - not read
+     - GDS and full sign-off (``SIGNOFF FAIL``)
+     - -442 (signoff, SS, extracted)
+     - -191,300
+     - -260 (SS), -315 (FF)
      - 0
-     - see ``r9_release.rst``
-     - 160,752 / not counted
+     - 0 after 7 router passes; signoff drc passes
+     - 160,752 / 174,090
      - not recorded
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
