@@ -46,8 +46,9 @@ set_output_delay {*}$core_reference -min 0 [get_ports region_done]
 
 # scan ports
 # the scan ports are static in this mode, so each chain's ports take the lane budget against the mean arrival of the chain's own clock
-set_input_delay -clock core_clk -max 356 [get_ports scan_clk]
-set_input_delay -clock core_clk -min 0 [get_ports scan_clk]
+# scan_clk ends at the clock muxes here and takes the same budget against the core_clk mean arrival
+set_input_delay {*}$core_reference -max 356 [get_ports scan_clk]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_clk]
 for {set chain 0} {$chain < 24} {incr chain} {
     set chain_clock [expr {$chain < 12 ? "rx_clk_$chain" : "core_clk"}]
     set chain_reference [at_mean_arrival $chain_clock]
