@@ -66,3 +66,9 @@ export POST_CTS_TCL = $(MOOREA_FLOW)/cts.tcl
 # ECO stage; repair at global route ran over half an hour without converging on the tree of r5
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(MOOREA_FLOW)/global_route.tcl
+
+# ECO on the routed database
+# the clock slew limit of 60 ps is judged at TT; the routed clock nets read about the same at
+# SS, where the stage measures them
+export MOOREA_ECO_CLOCK_SLEW = 60
+export MOOREA_ECO_SETUP_MARGIN = 10

@@ -12,7 +12,7 @@ ORFS = nice $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
 
 MOOREA_MACRO_LIBS = $(MOOREA_WORK)/lib/fakeram_256x128.lib $(MOOREA_WORK)/lib/fakeregfile_32x46.lib
 
-.PHONY: synth floorplan place cts global_route route finish floorplan_check floorplan_check_bad
+.PHONY: synth floorplan place cts global_route route eco eco_only finish floorplan_check floorplan_check_bad
 
 $(MOOREA_WORK)/lib/%.lib: $(MOOREA_PLATFORM)/lib/NLDM/%.lib $(MOOREA_ROOT)/flow/liberty_without_power.py
 	mkdir -p $(dir $@)
@@ -54,8 +54,23 @@ route: cts
 	$(ORFS) clean_route
 	$(ORFS) route
 
+# repair of the routed database against its extracted parasitics: split clock nets,
+# port buffers, slew, setup and hold, then an incremental route and new fill; the stage
+# starts from the detailed route each time, so it can run again on its own
+define ECO_STAGE
+	rm -f $(MOOREA_RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(MOOREA_RESULTS)/5_4_eco.odb $(MOOREA_RESULTS)/5_route.odb
+endef
+
+eco: route
+	$(ECO_STAGE)
+
+eco_only:
+	$(ECO_STAGE)
+
 # fill, final report with extracted parasitics, netlist and GDS
-finish: route
+finish: eco
 	$(ORFS) clean_finish
 	$(ORFS) finish
 
