@@ -30,6 +30,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 888
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(MOOREA_FLOW)/synthesis.tcl
 export ADDER_MAP_FILE :=
 
 # floorplan, an L whose northeast notch belongs to the torus router

@@ -43,8 +43,8 @@ reason = "scan flops are swapped in after the floorplan and the 24 chains are st
 # gray pointers, each bit through a two-stage bit_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_lane_buffer.write_gray*", "*u_lane_buffer.read_gray*", "*u_lane_buffer.write_pointer[5]", "*u_lane_buffer.read_pointer[5]"]
-reason = "lane buffer write and read pointers in Gray code, one bit changes per step; the top Gray bit equals the top binary bit, and synthesis may keep the merged register under the binary name"
+from = ["*u_lane_buffer.write_gray*", "*u_lane_buffer.read_gray*"]
+reason = "lane buffer write and read pointers in Gray code, one bit changes per step"
 
 # lane resets into core_clk, synchronised for assertion and release
 [[crossing]]

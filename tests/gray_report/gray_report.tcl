@@ -124,9 +124,7 @@ proc bit_delays {lane direction} {
             fail "path to [get_full_name $pin] has no launching register"
         }
         set launch [get_name [$clock_pin instance]]
-        # the top Gray bit equals the top binary bit, and synthesis keeps one flop for both
-        if {![string match "g_lane?$lane?.u_lane_buffer.${direction}_gray*" $launch]
-            && ![string match "g_lane?$lane?.u_lane_buffer.${direction}_pointer?[expr {$::pointer_bits - 1}]?*" $launch]} {
+        if {![string match "g_lane?$lane?.u_lane_buffer.${direction}_gray*" $launch]} {
             fail "[get_full_name $pin] is launched by $launch, not by the $direction Gray pointer"
         }
         lappend delays [expr {([$path arrival] - [clock_arrival $clock_pin $launch_clock]) * 1e12}]
