@@ -66,26 +66,28 @@ if {![info exists ::moorea_sram_clocks]} {
         puts "cts: $port mux [$mux getName] [[$mux getMaster] getName] at the pin, [llength $buffers] input buffers removed"
     }
 
-    # each clock gate is cloned once per group of at most 24 of its registers, split by
-    # halving the group across its longer side, and each clone drives its group directly
-    # from the group's centroid; the tree builder would otherwise hang up to 500 registers
-    # behind one gate and give them four buffer levels more than the free registers
+    # each clock gate is cloned once per group of at most 16 of its registers within 25 um,
+    # split by halving the group across its longer side, and each clone drives its group
+    # directly from the group's centroid; the tree builder would otherwise hang up to 500
+    # registers behind one gate and give them four buffer levels more than the free
+    # registers, and in run r9 groups of 24 spread over up to 170 um reached 659 ps of slew
     set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
-    set gate_limit 24
-    proc moorea_split {loads limit} {
-        if {[llength $loads] <= $limit} {
-            return [list $loads]
-        }
+    set gate_limit 16
+    set gate_span [moorea_dbu 25]
+    proc moorea_split {loads limit span} {
         set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
         set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
         set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $loads] <= $limit && max($x_span, $y_span) <= $span} {
+            return [list $loads]
+        }
         set axis [expr {$x_span >= $y_span ? 1 : 2}]
         set sorted [lsort -integer -index 0 [lmap load $loads {list [lindex [$load getAvgXY] $axis] $load}]]
         set half [expr {[llength $sorted] / 2}]
         set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
         set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
-        return [concat [moorea_split $low $limit] [moorea_split $high $limit]]
+        return [concat [moorea_split $low $limit $span] [moorea_split $high $limit $span]]
     }
     set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
         expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}
@@ -97,7 +99,7 @@ if {![info exists ::moorea_sram_clocks]} {
             expr {[$iterm isInputSignal] ? $iterm : ""}
         }] ""]
         set inputs [lmap pin {CLK ENA SE} {[$gate findITerm $pin] getNet}]
-        set groups [moorea_split $loads $gate_limit]
+        set groups [moorea_split $loads $gate_limit $gate_span]
         $gate swapMaster $gate_master
         set index 0
         foreach group $groups {
@@ -283,14 +285,28 @@ dict for {lane flops} $captures {
         set net [moorea_pin_net $driver input]
     }
     if {$first_buffer eq ""} continue
-    set root [moorea_pin_net $first_buffer output]
-    foreach flop [lsort -unique $flops] {
+
+    # a buffer of their own beside the first tree buffer, since in run r9 the first buffer
+    # with its 33 extra sinks reached 175 ps of slew
+    set flops [lsort -unique $flops]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] capture_clock_buffer_$lane]
+    set root [odb::dbNet_create $block capture_clock_$lane]
+    [$buffer findITerm A] connect [moorea_pin_net $first_buffer input]
+    [$buffer findITerm Y] connect $root
+    set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+    set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    foreach flop $flops {
         set clock [$flop findITerm CLK]
         $clock disconnect
         $clock connect $root
     }
-    puts "cts: [llength [lsort -unique $flops]] capture registers of lane $lane on [$root getName]"
+    puts "cts: [llength $flops] capture registers of lane $lane on [$root getName]"
 }
+
+global_connect
 
 source $::env(MOOREA_FLOW)/scan.tcl
 scan_restitch_by_leaf
