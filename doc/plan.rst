@@ -577,11 +577,11 @@ resistance. The SRAM clock pins are taken off before the tree is built and put o
 nearest register leaf afterwards, so that the banks are clocked with their registers.
 
 The RTL has 232 clock gates, with up to 504 registers behind one gate. Before the tree
-is built, each gate is cloned once per group of at most 24 of its registers, split by
-halving each group across its longer side, and each clone (ICGx3) stands at the
-centroid of its group and drives it directly, with no buffers of its own. The 1,246
-gates form one tree and the free registers another, and the tree builder balances the
-two at their common root. A gated register is then one gate stage below a gate that
+is built, each gate is cloned once per group of at most 16 of its registers lying
+within 25 um, split by halving each group across its longer side, and each clone
+(ICGx3) stands at the centroid of its group and drives it directly, with no buffers of
+its own. The 2,234 gates form one tree and the free registers another, and the tree
+builder balances the two at their common root. A gated register is then one gate stage below a gate that
 sits one level higher than the free registers' leaf buffers, so gated and free
 registers arrive within about 15 ps of each other at the median.
 
@@ -593,8 +593,9 @@ the insertion limit by about 50 to 160 ps. A trunk would not remove the levels b
 
 Each ``rx_clk_N`` tree is local to its band, with the same budgets of 350 ps insertion
 and 80 ps skew, measured from the pin. Its ``clock_mux`` is held at the pin, and its 33
-capture registers hang on the first buffer after the mux, so their insertion stays
-short and the hold fix at the lane inputs costs one or two delay cells. The rest of the
+capture registers hang on a BUFx16f of their own beside the first tree buffer after the
+mux, so their insertion stays short and the hold fix at the lane inputs costs one or
+two delay cells. The rest of the
 lane, about 170 registers and the buffer's write clock, follows on the same tree.
 
 Power
@@ -705,6 +706,35 @@ fit in one cycle. Paths that start at a
 macro take the 10% derate of its typical view. Hold is checked with 8 ps of uncertainty
 at SS and FF. Flops are LVT, and SLVT is used only where timing needs it, for at most
 32% of cells.
+
+Timing closure
+==============
+
+Timing is repaired three times. After placement, setup is repaired with placement
+parasitics. After the clock tree, setup and hold are repaired against the built tree,
+with a hold margin of 15 ps, because the port budgets count from the tree's mean
+arrival. Global routing makes no repair of its own, because a repair there ran for over
+half an hour without converging.
+
+What remains after detailed routing is repaired on the routed database, in the ECO
+stage, against parasitics extracted from the routed wires:
+
+#. Each clock net whose sinks see more than 60 ps of slew is split into groups of at
+   most 12 sinks within 20 um. A clock gate gets a clone for each group, and a tree
+   buffer gets a BUFx12f for each group, so that no sink gains a stage over its
+   neighbours.
+#. Each port that meets logic directly gets a buffer at its pin.
+#. Single-load buffers between a Gray pointer bit's last gate and its first synchronizer
+   stage are removed.
+#. Slew and capacitance are repaired with ``scan_enable`` and ``scan_mode`` free, so
+   that their nets count, then setup with a margin of 10 ps, then hold with 15 ps.
+#. Only new and resized cells are legalized, the wires of every net whose pins changed
+   are removed, and the global and detailed routes are completed incrementally.
+
+The clock limit of 60 ps is judged at TT, and the routed clock nets read about the same
+at SS, where the stage measures them. Nets that the stage changes are timed without
+parasitics until they are routed, so its own figures are optimistic for them, and the
+final figures come from the sign-off run.
 
 Size parameter
 ==============

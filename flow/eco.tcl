@@ -48,6 +48,8 @@ foreach inst [$block getInsts] {
     dict set start_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# the routing layers and capacity adjustments of the first global route
+source $::env(MOOREA_FLOW)/global_route.tcl
 global_route -start_incremental
 
 # clock nets whose sinks spread too far for one driver
@@ -201,6 +203,40 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "eco: $port_buffers port buffers added"
 
+# buffer chains on the gray pointer bits
+# timing repair strung up to 20 buffers in series ahead of a first synchronizer stage in
+# run r9, which alone broke the 200 ps spread of that bus; every buffer with a single load
+# between a bit's last gate and its synchronizer goes, and slew repair below buffers the
+# wire again where it needs it
+proc eco_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set chain_buffers {}
+foreach inst [$block getInsts] {
+    if {![regexp {u_(write|read)_pointer_sync\.stage1_q} [$inst getName]]} continue
+    set net [[$inst findITerm D] getNet]
+    while {[set driver [eco_net_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] || ![regexp {^\w+$} [$driver getName]]} break
+        lappend chain_buffers [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+}
+# remove_buffers strips every buffer of the design when a name matches nothing, so only
+# plain names that the database holds are passed
+if {[llength $chain_buffers]} {
+    if {[llength [get_cells $chain_buffers]] != [llength $chain_buffers]} {
+        utl::error FLW 941 "gray pointer buffers not found by name"
+    }
+    remove_buffers {*}$chain_buffers
+}
+puts "eco: [llength $chain_buffers] buffers removed from gray pointer bits"
+
 # slew and capacitance, with the test enables free so that their nets are seen
 unset_case_analysis [get_ports scan_enable]
 unset_case_analysis [get_ports scan_mode]
@@ -242,7 +278,8 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $rerouted changed nets removed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
