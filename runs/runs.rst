@@ -142,6 +142,16 @@ where their figures come from, and no run has reached GDS.
      - 0 after 7 router passes; signoff drc passes
      - 160,752 / 174,090
      - not recorded
+   * - r11, global route
+     - b05c83d (tree of b1f66af on r9's placement)
+     - global route
+     - -284.6 (SS, global-route parasitics; r9 -391.6 read the same way)
+     - -79,830
+     - -76.0 (r9 -305.6)
+     - 0
+     - not run
+     - 160,752 / not counted
+     - not recorded
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
@@ -150,8 +160,9 @@ SDC. The records are ``r1_trial_placement.rst``, ``r2_reserved_slots.rst``,
 ``r3_write_select.rst`` (r2b and r3), ``r5_placed_timing.rst`` (r4 and r5) and
 ``r6_clock_tree.rst`` (the first trees of r5 and r6), ``r8_clock_gates.rst``
 (tree experiments A to I, run r8 and the bench fix found by the synthesized netlist),
-``r8_route.rst`` (the memory of the detailed route) and ``r9_release.rst`` (the clean
-``make signoff`` run on the frozen outline). From the tree rows on, timing is
+``r8_route.rst`` (the memory of the detailed route), ``r9_release.rst`` (the clean
+``make signoff`` run on the frozen outline) and ``r11_clock_spread.rst`` (clock gate
+clones bounded by spread). From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
 RTL freeze

@@ -1,0 +1,64 @@
+Experiment r11: clock gate clones bounded by spread
+===================================================
+
+r11 rebuilt the clock tree and the global route of r9 from r9's placement
+(``3_place.odb`` of b950dda), with the tree stage of b1f66af on 4 threads. It changes
+two things against r9, whose routed clock nets failed signoff's 60 ps clock slew limit at
+3,756 pins:
+
+* a clock gate clone takes at most 16 registers lying within 25 um, where r9 took up to
+  24 at any spread (r9's worst groups spanned 90 to 170 um and reached 659 ps of slew
+  at TT);
+* each lane's 33 capture registers hang on a BUFx16f of their own beside the first tree
+  buffer, where r9 hung them on that buffer (49 sinks, up to 175 ps at TT).
+
+The chain restitch of b2b3cbe (chain ends on the leaves nearest their pins) ran here for
+the first time on a full tree.
+
+Both databases were read the same way at the global route: OpenSTA at SS with
+global-route parasitics, ``constraints/func.sdc`` of 1a687f8 read after the tree
+(``grtx/clk_grt.tcl`` in the build folder, not committed, since it only prints these
+figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r9
+     - r11
+   * - clock gates and clones
+     - 1,246
+     - 2,234
+   * - setup after the tree's repair (flow log)
+     - -272.7 ps at ``scan_out[0]``
+     - +0.4 ps
+   * - hold after the tree's repair (flow log)
+     - met within 15 ps, 9,995 buffers
+     - not met, worst -58.1 ps at an SI pin (``RSZ-0064``), TNS -0.46 ns
+   * - global route overflow, wire
+     - 0, 2.18 m
+     - 0, 2.14 m
+   * - setup at global route (WNS, TNS)
+     - -391.6 ps, -130.3 ns
+     - -284.6 ps, -79.8 ns
+   * - hold at global route
+     - -305.6 ps
+     - -76.0 ps
+   * - register and gate clock pins over 60 ps at SS
+     - 17,128 of 39,099, worst 682.8 ps
+     - 8,763 of 40,087, worst 132.0 ps
+   * - tree stage, global route
+     - 23 min, 20 min (8 threads)
+     - 25 min, 29 min (4 threads)
+
+The bounded clones halve the clock pins over 60 ps and remove the slow tail, and the
+worst setup and hold at global route improve by 107 ps and 230 ps. The remaining clock
+slew misses are left to the ECO stage after routing, which splits every clock net over
+60 ps again on extracted parasitics.
+
+A repair of setup at global-route parasitics was tried on r11's global route: slew
+repair took 2.5 minutes (563 buffers, setup -284.6 to -174.8 ps), and setup repair then
+stayed at its first iteration for 12 minutes and was stopped. Repair therefore stays
+after detailed routing.
+
+Not run: detailed route, sign-off. The tree's remaining hold misses were not traced.
