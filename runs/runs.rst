@@ -142,6 +142,16 @@ where their figures come from, and no run has reached GDS.
      - 0 after 7 router passes; signoff drc passes
      - 160,752 / 174,090
      - not recorded
+   * - r10, ECO
+     - b05c83d (r9's route, ECO stage of 37ed4b2)
+     - ECO repair; detailed route not finished at this record
+     - -10.9 (stage's own, SS, changed nets unrouted)
+     - -15
+     - +15.0
+     - not read
+     - not finished
+     - 160,752 / not counted
+     - not recorded
    * - r11, global route
      - b05c83d (tree of b1f66af on r9's placement)
      - global route
@@ -161,8 +171,8 @@ SDC. The records are ``r1_trial_placement.rst``, ``r2_reserved_slots.rst``,
 ``r6_clock_tree.rst`` (the first trees of r5 and r6), ``r8_clock_gates.rst``
 (tree experiments A to I, run r8 and the bench fix found by the synthesized netlist),
 ``r8_route.rst`` (the memory of the detailed route), ``r9_release.rst`` (the clean
-``make signoff`` run on the frozen outline) and ``r11_clock_spread.rst`` (clock gate
-clones bounded by spread). From the tree rows on, timing is
+``make signoff`` run on the frozen outline), ``r10_eco.rst`` (the ECO stage on r9's
+route) and ``r11_clock_spread.rst`` (clock gate clones bounded by spread). From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
 RTL freeze
