@@ -713,11 +713,8 @@ Timing closure
 Timing is repaired three times. After placement, setup is repaired with placement
 parasitics. After the clock tree, setup and hold are repaired against the built tree,
 with a hold margin of 15 ps, because the port budgets count from the tree's mean
-arrival. Global routing makes no repair of its own, because a repair there ran for over
-half an hour without converging.
-
-What remains after detailed routing is repaired on the routed database, in the ECO
-stage, against parasitics extracted from the routed wires:
+arrival. After global routing, the design is repaired against the parasitics of the
+global route:
 
 #. Each clock net whose sinks see more than 60 ps of slew is split into groups of at
    most 12 sinks within 20 um. A clock gate gets a clone for each group, and a tree
@@ -728,13 +725,23 @@ stage, against parasitics extracted from the routed wires:
    stage are removed.
 #. Slew and capacitance are repaired with ``scan_enable`` and ``scan_mode`` free, so
    that their nets count, then setup with a margin of 10 ps, then hold with 15 ps.
-#. Only new and resized cells are legalized, the wires of every net whose pins changed
-   are removed, and the global and detailed routes are completed incrementally.
+#. Only new, moved and resized cells are legalized, and the global route is run again
+   for the whole design.
 
-The clock limit of 60 ps is judged at TT, and the routed clock nets read about the same
-at SS, where the stage measures them. Nets that the stage changes are timed without
-parasitics until they are routed, so its own figures are optimistic for them, and the
-final figures come from the sign-off run.
+The parasitics of the global route are written once and held while repairing, and the
+nets that the repair changes are timed from their pins alone until the route is rebuilt,
+so the repair's own figures are optimistic for them. An incremental global route
+started from a database reroutes every net, on every repair move, so a repair that
+followed the route as it went made no progress in 12 minutes. The clock limit of 60 ps
+is judged at TT, and the routed clock nets read about the same at SS, where the repair
+measures them.
+
+The same repair can be run by hand on a detailed route (``make eco_only``), against
+parasitics extracted from the wires. It then removes every signal wire and routes the
+design again from a new global route, in two processes so that the detailed route does
+not share memory with the timing data. Keeping the unchanged wires does not work with
+this router: in run r10 the incremental global route rerouted every net for 85 minutes,
+and the detailed route then laid new wires over the kept ones.
 
 Size parameter
 ==============

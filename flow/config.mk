@@ -63,13 +63,14 @@ export PRE_CTS_TCL = $(MOOREA_FLOW)/cts.tcl
 export POST_CTS_TCL = $(MOOREA_FLOW)/cts.tcl
 
 # routing
-# timing is repaired after the tree and, for what remains after detailed routing, by the
-# ECO stage; repair at global route ran over half an hour without converging on the tree of r5
+# the stock repair at global route follows each move with an incremental route and ran
+# over half an hour without converging on the tree of r5, so the flow's own repair stage
+# works from a snapshot of the global route's parasitics instead
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(MOOREA_FLOW)/global_route.tcl
 
-# ECO on the routed database
-# the clock slew limit of 60 ps is judged at TT; the routed clock nets read about the same at
-# SS, where the stage measures them
-export MOOREA_ECO_CLOCK_SLEW = 60
-export MOOREA_ECO_SETUP_MARGIN = 10
+# repair after global routing, and by ECO on the routed database
+# the clock slew limit of 60 ps is judged at TT; the routed clock nets read about the same
+# at SS, where the repair measures them
+export MOOREA_REPAIR_CLOCK_SLEW = 60
+export MOOREA_REPAIR_SETUP_MARGIN = 10

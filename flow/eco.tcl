@@ -1,10 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(MOOREA_FLOW)/setup.tcl
+source $::env(MOOREA_FLOW)/global_route.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# extracted parasitics of the routed wires for both corners
+# extracted parasitics of the routed wires for both corners; the nets that the repair
+# changes are timed from their pins alone until they are routed
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/5_4_eco_start.spef
@@ -18,239 +20,15 @@ set ::clock_tree_built 1
 read_sdc $::env(MOOREA_SDC)
 set_propagated_clock [all_clocks]
 
-proc eco_report {stage} {
-    puts "eco: $stage"
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-    report_worst_slack -min -digits 1
-    report_check_types -max_slew -max_capacitance -violators
-}
-eco_report start
-
-# wires of every net whose pins change are rerouted, so each net's pins and places are noted first
-proc eco_net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set start_pins [dict create]
-foreach net [$block getNets] {
-    dict set start_pins [$net getName] [eco_net_pins $net]
-}
 set start_places [dict create]
 foreach inst [$block getInsts] {
     dict set start_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# the routing layers and capacity adjustments of the first global route
-source $::env(MOOREA_FLOW)/global_route.tcl
-global_route -start_incremental
+set ::moorea_repair_tag _eco
+source $::env(MOOREA_FLOW)/repair.tcl
 
-# clock nets whose sinks spread too far for one driver
-# each is split by halving across its longer side until a group has at most 12 sinks
-# within 20 um; a clock gate gets a clone for each group and any other driver a buffer
-# for each group, so that every sink keeps the depth of its neighbours, and a gate whose
-# sinks already lie close together takes a stronger size
-proc eco_split {loads limit span} {
-    set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
-    set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
-    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] <= $limit && max($x_span, $y_span) <= $span} {
-        return [list $loads]
-    }
-    set axis [expr {$x_span >= $y_span ? 1 : 2}]
-    set sorted [lsort -integer -index 0 [lmap load $loads {list [lindex [$load getAvgXY] $axis] $load}]]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
-    set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
-    return [concat [eco_split $low $limit $span] [eco_split $high $limit $span]]
-}
-
-proc eco_centroid {loads} {
-    set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
-    set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
-    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-}
-
-set clock_slew_limit $::env(MOOREA_ECO_CLOCK_SLEW)
-set clock_nets {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match ICG* $master] && ![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend clock_nets [list $inst [$iterm getNet]]
-        }
-    }
-}
-set split_nets 0
-set new_drivers 0
-set sink_limit 12
-set span_limit [moorea_dbu 20]
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-set resized_gates 0
-foreach entry $clock_nets {
-    lassign $entry driver net
-    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : ""}
-    }] ""]
-    if {[llength $loads] < 2} continue
-    set worst 0
-    foreach load $loads {
-        set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
-    }
-    if {$worst <= $clock_slew_limit} continue
-    set groups [eco_split $loads $sink_limit $span_limit]
-    if {[llength $groups] < 2} {
-        if {[string match ICG* [[$driver getMaster] getName]]} {
-            $driver swapMaster $strong_gate
-            incr resized_gates
-        }
-        continue
-    }
-    incr split_nets
-    set index 0
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-        set inputs [lmap pin {CLK ENA SE} {[$driver findITerm $pin] getNet}]
-        foreach group $groups {
-            if {$index == 0} {
-                set gate $driver
-            } else {
-                set gate [odb::dbInst_create $block [$driver getMaster] [$driver getName]_eco$index]
-                foreach pin {CLK ENA SE} input $inputs {
-                    [$gate findITerm $pin] connect $input
-                }
-                set group_net [odb::dbNet_create $block [$net getName]_eco$index]
-                [$gate findITerm GCLK] connect $group_net
-                foreach load $group {
-                    $load disconnect
-                    $load connect $group_net
-                }
-                incr new_drivers
-            }
-            $gate setLocation {*}[eco_centroid $group]
-            $gate setPlacementStatus PLACED
-            incr index
-        }
-    } else {
-        foreach group $groups {
-            set buffer [odb::dbInst_create $block $clock_buffer [$driver getName]_eco$index]
-            set group_net [odb::dbNet_create $block [$net getName]_eco$index]
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $group_net
-            foreach load $group {
-                $load disconnect
-                $load connect $group_net
-            }
-            $buffer setLocation {*}[eco_centroid $group]
-            $buffer setPlacementStatus PLACED
-            incr new_drivers
-            incr index
-        }
-    }
-}
-global_connect
-puts "eco: $split_nets clock nets over $clock_slew_limit ps split, $new_drivers gates and buffers added, $resized_gates gates resized"
-
-# a buffer between each port and its logic
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^(core|rx|scan)_clk} [$bterm getName]]} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} continue
-    set buffered 1
-    foreach iterm $iterms {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set buffered 0
-        }
-    }
-    if {$buffered} continue
-    set name [$bterm getName]
-    set buffer [odb::dbInst_create $block $port_buffer port_buffer_[regsub -all {[][]} $name _]]
-    set port_net [odb::dbNet_create $block port_net_[regsub -all {[][]} $name _]]
-    if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $port_net
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
-    } else {
-        $bterm disconnect
-        $bterm connect $port_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
-    }
-    set box [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-}
-global_connect
-puts "eco: $port_buffers port buffers added"
-
-# buffer chains on the gray pointer bits
-# timing repair strung up to 20 buffers in series ahead of a first synchronizer stage in
-# run r9, which alone broke the 200 ps spread of that bus; every buffer with a single load
-# between a bit's last gate and its synchronizer goes, and slew repair below buffers the
-# wire again where it needs it
-proc eco_net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-set chain_buffers {}
-foreach inst [$block getInsts] {
-    if {![regexp {u_(write|read)_pointer_sync\.stage1_q} [$inst getName]]} continue
-    set net [[$inst findITerm D] getNet]
-    while {[set driver [eco_net_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-        if {[llength $loads] != 1 || [llength [$net getBTerms]] || ![regexp {^\w+$} [$driver getName]]} break
-        lappend chain_buffers [$driver getName]
-        set net [[$driver findITerm A] getNet]
-    }
-}
-# remove_buffers strips every buffer of the design when a name matches nothing, so only
-# plain names that the database holds are passed
-if {[llength $chain_buffers]} {
-    if {[llength [get_cells $chain_buffers]] != [llength $chain_buffers]} {
-        utl::error FLW 941 "gray pointer buffers not found by name"
-    }
-    remove_buffers {*}$chain_buffers
-}
-puts "eco: [llength $chain_buffers] buffers removed from gray pointer bits"
-
-# slew and capacitance, with the test enables free so that their nets are seen
-unset_case_analysis [get_ports scan_enable]
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_enable]
-set_case_analysis 0 [get_ports scan_mode]
-eco_report "after design repair"
-
-repair_timing -setup -setup_margin $::env(MOOREA_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-eco_report "after setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-eco_report "after hold repair"
-
-# only new and resized cells are legalized, the rest keep their places and wires
+# only new, moved and resized cells are legalized
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -266,27 +44,19 @@ foreach inst $held {
 }
 check_placement -verbose
 
-set rerouted 0
+# every signal wire goes and the design is routed again from a new global route
+# in run r10 an incremental global route rerouted every net, and the detailed route then
+# laid new wires over the kept ones (2,011,321 violations at 20% of its first pass)
+set removed 0
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [eco_net_pins $net]} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr rerouted
+        incr removed
     }
 }
-puts "eco: wires of $rerouted changed nets removed"
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-    utl::error FLW 940 "the design has unrouted nets after the ECO route"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+puts "eco: wires of $removed nets removed"
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -12,67 +12,103 @@ ORFS = nice $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
 
 MOOREA_MACRO_LIBS = $(MOOREA_WORK)/lib/fakeram_256x128.lib $(MOOREA_WORK)/lib/fakeregfile_32x46.lib
 
-.PHONY: synth floorplan place cts global_route route eco eco_only finish floorplan_check floorplan_check_bad
+.PHONY: synth floorplan place cts global_route grt_repair route eco_only finish floorplan_check floorplan_check_bad
 
 $(MOOREA_WORK)/lib/%.lib: $(MOOREA_PLATFORM)/lib/NLDM/%.lib $(MOOREA_ROOT)/flow/liberty_without_power.py
 	mkdir -p $(dir $@)
 	python3 $(MOOREA_ROOT)/flow/liberty_without_power.py $< $@
 
-# ORFS does not see the hook scripts, so floorplan and placement always start afresh
+# stages
+# a stage runs again only when the content of its inputs or of the stage before it
+# changed, so that a run can resume on a new checkout of the same commit; the key of
+# each stage is the hash of those inputs, kept beside its results, and ORFS's do-
+# targets run a stage's steps without its own date checks
+MOOREA_KEYS = $(MOOREA_WORK)/keys
+MOOREA_SOURCES = $(sort $(wildcard $(MOOREA_ROOT)/rtl/*.sv $(MOOREA_ROOT)/rtl/cells/*.sv))
+
+# $(1) stage, $(2) stage before it, $(3) input files, $(4) commands, each ending in ' &&'
+define MOOREA_STAGE
+	@mkdir -p $(MOOREA_KEYS)
+	@key=$$( { $(if $(2),cat $(MOOREA_KEYS)/$(2);) cat $(3); } | sha256sum | cut -c1-64 ) || exit 1; \
+	if [ -f $(MOOREA_KEYS)/$(1) ] && [ "$$(cat $(MOOREA_KEYS)/$(1))" = "$$key" ]; then \
+		echo "$(1): inputs unchanged since key $$key, results kept"; \
+	else \
+		rm -f $(MOOREA_KEYS)/$(1) && \
+		$(4) \
+		echo $$key > $(MOOREA_KEYS)/$(1) || exit 1; \
+	fi
+endef
+
+# the tool versions join the first key
+MOOREA_TOOLS = $(MOOREA_WORK)/tools.txt
+
 # an undeclared name in a port connection becomes an undriven implicit net in synthesis,
 # while the simulator may bind it to a later declaration, so such a net stops the flow
 synth: $(MOOREA_MACRO_LIBS)
-	$(ORFS) synth
-	! grep -n "is used but has no driver" $(MOOREA_WORK)/logs/asap7/moorea_imp/base/1_2_yosys.log
+	mkdir -p $(MOOREA_WORK)
+	{ openroad -version; yosys -V; git -C $(FLOW_HOME) rev-parse HEAD 2>/dev/null || true; } > $(MOOREA_TOOLS)
+	$(call MOOREA_STAGE,synth,,$(MOOREA_TOOLS) $(MOOREA_SOURCES) $(MOOREA_ROOT)/flow/config.mk \
+		$(MOOREA_ROOT)/flow/synthesis.tcl $(MOOREA_ROOT)/flow/liberty_without_power.py $(MOOREA_ROOT)/constraints/func.sdc, \
+		$(ORFS) clean_synth && $(ORFS) synth && \
+		! grep -n "is used but has no driver" $(MOOREA_WORK)/logs/asap7/moorea_imp/base/1_2_yosys.log &&)
 
 floorplan: synth
-	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(call MOOREA_STAGE,floorplan,synth,$(addprefix $(MOOREA_ROOT)/flow/,floorplan.tcl pdn.tcl setup.tcl), \
+		$(ORFS) do-floorplan &&)
 
 # timing repair on the legalized placement, whose result the later stages start from
 place: floorplan
-	$(ORFS) clean_place
-	$(ORFS) place
-	$(ORFS) place_repair_timing
-	cp $(MOOREA_RESULTS)/3_6_place_repair_timing.odb $(MOOREA_RESULTS)/3_place.odb
+	$(call MOOREA_STAGE,place,floorplan,$(addprefix $(MOOREA_ROOT)/flow/,place.tcl scan.tcl setup.tcl), \
+		$(ORFS) do-place && $(ORFS) do-3_6_place_repair_timing && \
+		cp $(MOOREA_RESULTS)/3_6_place_repair_timing.odb $(MOOREA_RESULTS)/3_place.odb &&)
 
 cts: place
-	$(ORFS) clean_cts
-	$(ORFS) cts
+	$(call MOOREA_STAGE,cts,place,$(addprefix $(MOOREA_ROOT)/flow/,cts.tcl scan.tcl setup.tcl) $(MOOREA_ROOT)/constraints/func.sdc, \
+		$(ORFS) do-cts &&)
 
 # global routing alone, where routing settings are judged
 global_route: cts
-	$(ORFS) clean_route
-	$(ORFS) grt
+	$(call MOOREA_STAGE,global_route,cts,$(MOOREA_ROOT)/flow/global_route.tcl, \
+		$(ORFS) do-grt && cp $(MOOREA_RESULTS)/5_1_grt.odb $(MOOREA_RESULTS)/5_1_grt_unrepaired.odb &&)
+
+# repair against global-route parasitics: split clock nets, port buffers, Gray chains,
+# slew, setup and hold, then the global route again (doc/plan.rst, section Timing closure)
+MOOREA_REPAIR_INPUTS = $(addprefix $(MOOREA_ROOT)/flow/,grt_parasitics.tcl grt_repair.tcl repair.tcl setup.tcl global_route.tcl) \
+	$(MOOREA_ROOT)/constraints/func.sdc
+
+grt_repair: global_route
+	$(call MOOREA_STAGE,grt_repair,global_route,$(MOOREA_REPAIR_INPUTS), \
+		rm -f $(MOOREA_RESULTS)/5_1_grt.odb $(MOOREA_WORK)/objects/asap7/moorea_imp/base/5_1_grt_repair_*.spef && \
+		$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/grt_parasitics.tcl RUN_LOG_NAME_STEM=5_1_grt_parasitics && \
+		$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair && \
+		test -s $(MOOREA_RESULTS)/5_1_grt.odb &&)
 
 # the first pass of the detailed route had passed 47 GB at 80% in run r8, so the stage
 # stops at once where memory and swap together cannot hold about 60 GB
 ROUTE_MEMORY_KB = 60000000
+MOOREA_ROUTE_MEMORY = awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTE_MEMORY_KB)) \
+	{print "route: memory and swap below $(ROUTE_MEMORY_KB) kB"; exit 1}}' /proc/meminfo
 
-route: cts
-	awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTE_MEMORY_KB)) {print "route: memory and swap below $(ROUTE_MEMORY_KB) kB"; exit 1}}' /proc/meminfo
-	$(ORFS) clean_route
-	$(ORFS) route
-
-# repair of the routed database against its extracted parasitics: split clock nets,
-# port buffers, slew, setup and hold, then an incremental route and new fill; the stage
-# starts from the detailed route each time, so it can run again on its own
-define ECO_STAGE
-	rm -f $(MOOREA_RESULTS)/5_4_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(MOOREA_RESULTS)/5_4_eco.odb $(MOOREA_RESULTS)/5_route.odb
-endef
-
-eco: route
-	$(ECO_STAGE)
-
-eco_only:
-	$(ECO_STAGE)
+route: grt_repair
+	$(MOOREA_ROUTE_MEMORY)
+	$(call MOOREA_STAGE,route,grt_repair,/dev/null, \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc &&)
 
 # fill, final report with extracted parasitics, netlist and GDS
-finish: eco
-	$(ORFS) clean_finish
-	$(ORFS) finish
+finish: route
+	$(call MOOREA_STAGE,finish,route,/dev/null, \
+		$(ORFS) do-finish && $(ORFS) do-gds && test -s $(MOOREA_RESULTS)/6_final.gds &&)
+
+# ECO on the routed database, run by hand: repair against extracted parasitics, a new
+# global route with every signal wire removed, and a detailed route in a process of its
+# own; make finish then takes its result
+eco_only:
+	$(MOOREA_ROUTE_MEMORY)
+	rm -f $(MOOREA_RESULTS)/5_4_eco_grt.odb $(MOOREA_RESULTS)/5_4_eco.odb $(MOOREA_KEYS)/finish
+	$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(MOOREA_RESULTS)/5_4_eco_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	cp $(MOOREA_RESULTS)/5_4_eco.odb $(MOOREA_RESULTS)/5_route.odb
 
 # placed database against the floorplan and scan targets
 MOOREA_CHECK = cd $(MOOREA_ROOT) && export MOOREA_CONFIG=$(MOOREA_ROOT)/flow/config.mk

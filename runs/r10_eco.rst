@@ -56,19 +56,28 @@ Routing
 read from disk gives the router every net as dirty, so it routed the whole design again
 (the router's own tracker has an open change to limit this). The detailed route then
 took up every net's guide (984,105 vertical and 752,194 horizontal track-assignment
-wires, against 917,166 and 694,744 in r9's full route), and its first pass reached 43 GB
-at 10%, with the stage's timing data held in the same process. The process grew to
-48 GB of memory and 18 GB of swap.
+wires, against 917,166 and 694,744 in r9's full route) and laid new wires over the
+kept ones:
 
-Not finished at the time of this record: the detailed route, fill, the final
-extraction, GDS and the sign-off run with ``--record``, which a script starts once the
-route ends.
+.. code-block:: text
 
-What follows
-------------
+    Completing 10% with 0 violations.
+    elapsed time = 00:07:27, memory = 43076.14 (MB).
+    Completing 20% with 2011321 violations.
+    elapsed time = 00:20:26, memory = 44281.04 (MB).
 
-* Route in a process of its own, so that the timing data and the extraction do not sit
-  beside the router's peak.
-* A whole ``make signoff`` now holds two detailed routes, about 2 h 17 min each on 8
-  threads, and does not fit in one working session. Stages that skip themselves when
-  their inputs are unchanged would let the run resume.
+r9's full route stood at 10,189 violations at 20% of its first pass. The process,
+which also held the stage's timing data, had grown to 48 GB of memory and 18 GB of
+swap. The run was stopped there. No GDS and no sign-off came from r10.
+
+What followed
+-------------
+
+* The repair moved before the detailed route, into a stage after global routing
+  (``flow/grt_repair.tcl``), so that the design is routed in detail once. It works from
+  a snapshot of the global route's parasitics, since a repair that rerouted as it went
+  stalled, and runs the global route again at its end.
+* The ECO on a routed database (``make eco_only``) removes every signal wire before its
+  new global route and runs the detailed route in a process of its own.
+* A whole ``make signoff`` holds one detailed route again, and each stage keeps its
+  results while its inputs are unchanged, so a run can resume in a later session.

@@ -61,4 +61,45 @@ repair took 2.5 minutes (563 buffers, setup -284.6 to -174.8 ps), and setup repa
 stayed at its first iteration for 12 minutes and was stopped. Repair therefore stays
 after detailed routing.
 
+Repair after global routing
+---------------------------
+
+The repair stage of ``flow/grt_repair.tcl`` then ran on r11's global route. It reads
+the global route's parasitics from a file written by ``flow/grt_parasitics.tcl``, and
+the nets that it changes carry no wire parasitics until the route is rebuilt. Its own
+figures, and those of the new global route that it ends with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (SS, both corners loaded)
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+   * - start, global-route parasitics
+     - -278.3
+     - -65.6
+     - -76.4
+   * - clock nets (537 split, 674 clones and buffers), 4 port buffers, slew (280 buffers)
+     - -191.4
+     - -32.0
+     - -34.7
+   * - setup repair (1,032 resizes, 13 buffers, 13 clones)
+     - +10.1
+     - 0
+     - -34.7
+   * - hold repair (3,297 buffers)
+     - +10.1
+     - 0
+     - +15.0
+   * - new global route (no overflow, 2.16 m), parasitics estimated again
+     - -233.0
+     - -39.5
+     - -78.1
+
+The repair's own figures were far too optimistic: with no wire on the changed nets, a
+resize or a buffer looked better than it was, and the new route gave back most of the
+gain. Holding the route's parasitics fixed is therefore not enough, and the changed nets
+need an estimate while the repair runs.
+
 Not run: detailed route, sign-off. The tree's remaining hold misses were not traced.

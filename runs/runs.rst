@@ -144,12 +144,12 @@ where their figures come from, and no run has reached GDS.
      - not recorded
    * - r10, ECO
      - b05c83d (r9's route, ECO stage of 37ed4b2)
-     - ECO repair; detailed route not finished at this record
+     - ECO repair; detailed route stopped (2,011,321 violations at 20% of its first pass)
      - -10.9 (stage's own, SS, changed nets unrouted)
      - -15
      - +15.0
      - not read
-     - not finished
+     - 2,011,321 at 20%, stopped
      - 160,752 / not counted
      - not recorded
    * - r11, global route
