@@ -713,8 +713,8 @@ Timing closure
 Timing is repaired three times. After placement, setup is repaired with placement
 parasitics. After the clock tree, setup and hold are repaired against the built tree,
 with a hold margin of 15 ps, because the port budgets count from the tree's mean
-arrival. After global routing, the design is repaired against the parasitics of the
-global route:
+arrival. The global route stage then routes the design and repairs it against the
+parasitics of the global route, in the same session:
 
 #. Each clock net whose sinks see more than 60 ps of slew is split into groups of at
    most 12 sinks within 20 um. A clock gate gets a clone for each group, and a tree
@@ -725,23 +725,19 @@ global route:
    stage are removed.
 #. Slew and capacitance are repaired with ``scan_enable`` and ``scan_mode`` free, so
    that their nets count, then setup with a margin of 10 ps, then hold with 15 ps.
-#. Only new, moved and resized cells are legalized, and the global route is run again
-   for the whole design.
 
-The parasitics of the global route are written once and held while repairing, and the
-nets that the repair changes are timed from their pins alone until the route is rebuilt,
-so the repair's own figures are optimistic for them. An incremental global route
-started from a database reroutes every net, on every repair move, so a repair that
-followed the route as it went made no progress in 12 minutes. The clock limit of 60 ps
-is judged at TT, and the routed clock nets read about the same at SS, where the repair
-measures them.
+After each of these groups only new, moved and resized cells are legalized, and the
+changed nets are routed again incrementally. The route and the repair share one session
+because an incremental route started from a database reroutes every net, and then did
+so on every repair move. The clock limit of 60 ps is judged at TT, and the routed clock
+nets read about the same at SS, where the repair measures them.
 
 The same repair can be run by hand on a detailed route (``make eco_only``), against
 parasitics extracted from the wires. It then removes every signal wire and routes the
-design again from a new global route, in two processes so that the detailed route does
-not share memory with the timing data. Keeping the unchanged wires does not work with
-this router: in run r10 the incremental global route rerouted every net for 85 minutes,
-and the detailed route then laid new wires over the kept ones.
+design again from a new global route, with the detailed route in a process of its own
+so that it does not share memory with the timing data. Keeping the unchanged wires does
+not work with this router: in run r10 the incremental global route rerouted every net
+for 85 minutes, and the detailed route then laid new wires over the kept ones.
 
 Size parameter
 ==============

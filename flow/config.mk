@@ -63,13 +63,11 @@ export PRE_CTS_TCL = $(MOOREA_FLOW)/cts.tcl
 export POST_CTS_TCL = $(MOOREA_FLOW)/cts.tcl
 
 # routing
-# the stock repair at global route follows each move with an incremental route and ran
-# over half an hour without converging on the tree of r5, so the flow's own repair stage
-# works from a snapshot of the global route's parasitics instead
+# the global route stage is the flow's own (flow/grt_repair.tcl), with its own repair
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(MOOREA_FLOW)/global_route.tcl
 
-# repair after global routing, and by ECO on the routed database
+# repair at global routing, and by ECO on the routed database
 # the clock slew limit of 60 ps is judged at TT; the routed clock nets read about the same
 # at SS, where the repair measures them
 export MOOREA_REPAIR_CLOCK_SLEW = 60

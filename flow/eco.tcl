@@ -20,29 +20,12 @@ set ::clock_tree_built 1
 read_sdc $::env(MOOREA_SDC)
 set_propagated_clock [all_clocks]
 
-set start_places [dict create]
-foreach inst [$block getInsts] {
-    dict set start_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 set ::moorea_repair_tag _eco
+set start_places [moorea_start_places]
 source $::env(MOOREA_FLOW)/repair.tcl
-
-# only new, moved and resized cells are legalized
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_places $name] \
-            && [dict get $start_places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+moorea_repair_design
+moorea_repair_timing
+moorea_legalize $start_places
 
 # every signal wire goes and the design is routed again from a new global route
 # in run r10 an incremental global route rerouted every net, and the detailed route then

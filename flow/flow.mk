@@ -12,7 +12,7 @@ ORFS = nice $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
 
 MOOREA_MACRO_LIBS = $(MOOREA_WORK)/lib/fakeram_256x128.lib $(MOOREA_WORK)/lib/fakeregfile_32x46.lib
 
-.PHONY: synth floorplan place cts global_route grt_repair route eco_only finish floorplan_check floorplan_check_bad
+.PHONY: synth floorplan place cts global_route route eco_only finish floorplan_check floorplan_check_bad
 
 $(MOOREA_WORK)/lib/%.lib: $(MOOREA_PLATFORM)/lib/NLDM/%.lib $(MOOREA_ROOT)/flow/liberty_without_power.py
 	mkdir -p $(dir $@)
@@ -66,21 +66,16 @@ cts: place
 	$(call MOOREA_STAGE,cts,place,$(addprefix $(MOOREA_ROOT)/flow/,cts.tcl scan.tcl setup.tcl) $(MOOREA_ROOT)/constraints/func.sdc, \
 		$(ORFS) do-cts &&)
 
-# global routing alone, where routing settings are judged
-global_route: cts
-	$(call MOOREA_STAGE,global_route,cts,$(MOOREA_ROOT)/flow/global_route.tcl, \
-		$(ORFS) do-grt && cp $(MOOREA_RESULTS)/5_1_grt.odb $(MOOREA_RESULTS)/5_1_grt_unrepaired.odb &&)
-
-# repair against global-route parasitics: split clock nets, port buffers, Gray chains,
-# slew, setup and hold, then the global route again (doc/plan.rst, section Timing closure)
-MOOREA_REPAIR_INPUTS = $(addprefix $(MOOREA_ROOT)/flow/,grt_parasitics.tcl grt_repair.tcl repair.tcl setup.tcl global_route.tcl) \
+# global route and repair in one session, since an incremental route started from a
+# database reroutes every net: clock nets, port buffers, Gray chains, slew, setup and
+# hold against global-route parasitics (doc/plan.rst, section Timing closure)
+MOOREA_ROUTE_INPUTS = $(addprefix $(MOOREA_ROOT)/flow/,grt_repair.tcl repair.tcl setup.tcl global_route.tcl) \
 	$(MOOREA_ROOT)/constraints/func.sdc
 
-grt_repair: global_route
-	$(call MOOREA_STAGE,grt_repair,global_route,$(MOOREA_REPAIR_INPUTS), \
-		rm -f $(MOOREA_RESULTS)/5_1_grt.odb $(MOOREA_WORK)/objects/asap7/moorea_imp/base/5_1_grt_repair_*.spef && \
-		$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/grt_parasitics.tcl RUN_LOG_NAME_STEM=5_1_grt_parasitics && \
-		$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair && \
+global_route: cts
+	$(call MOOREA_STAGE,global_route,cts,$(MOOREA_ROUTE_INPUTS), \
+		rm -f $(MOOREA_RESULTS)/5_1_grt.odb && \
+		$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 		test -s $(MOOREA_RESULTS)/5_1_grt.odb &&)
 
 # the first pass of the detailed route had passed 47 GB at 80% in run r8, so the stage
@@ -89,9 +84,9 @@ ROUTE_MEMORY_KB = 60000000
 MOOREA_ROUTE_MEMORY = awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTE_MEMORY_KB)) \
 	{print "route: memory and swap below $(ROUTE_MEMORY_KB) kB"; exit 1}}' /proc/meminfo
 
-route: grt_repair
+route: global_route
 	$(MOOREA_ROUTE_MEMORY)
-	$(call MOOREA_STAGE,route,grt_repair,/dev/null, \
+	$(call MOOREA_STAGE,route,global_route,/dev/null, \
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc &&)
 
 # fill, final report with extracted parasitics, netlist and GDS

@@ -193,14 +193,18 @@ if {[llength $chain_buffers]} {
 puts "repair: [llength $chain_buffers] buffers removed from gray pointer bits"
 
 # slew and capacitance, with the test enables free so that their nets are seen
-unset_case_analysis [get_ports scan_enable]
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_enable]
-set_case_analysis 0 [get_ports scan_mode]
-moorea_repair_report "after design repair"
+proc moorea_repair_design {} {
+    unset_case_analysis [get_ports scan_enable]
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_enable]
+    set_case_analysis 0 [get_ports scan_mode]
+    moorea_repair_report "after design repair"
+}
 
-repair_timing -setup -setup_margin $::env(MOOREA_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
-moorea_repair_report "after setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-moorea_repair_report "after hold repair"
+proc moorea_repair_timing {} {
+    repair_timing -setup -setup_margin $::env(MOOREA_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+    moorea_repair_report "after setup repair"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    moorea_repair_report "after hold repair"
+}

@@ -150,3 +150,29 @@ proc moorea_check_supplies {{cells placed}} {
         check_power_grid -net $net {*}$mode -error_file $::env(REPORTS_DIR)/power_grid_$net.rpt
     }
 }
+
+# only new, moved and resized cells are legalized
+proc moorea_start_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $places
+}
+
+proc moorea_legalize {start_places} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_places $name] \
+                && [dict get $start_places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}

@@ -73,10 +73,9 @@ swap. The run was stopped there. No GDS and no sign-off came from r10.
 What followed
 -------------
 
-* The repair moved before the detailed route, into a stage after global routing
-  (``flow/grt_repair.tcl``), so that the design is routed in detail once. It works from
-  a snapshot of the global route's parasitics, since a repair that rerouted as it went
-  stalled, and runs the global route again at its end.
+* The repair moved before the detailed route, into the global route stage
+  (``flow/grt_repair.tcl``), so that the design is routed in detail once
+  (``r11_clock_spread.rst``).
 * The ECO on a routed database (``make eco_only``) removes every signal wire before its
   new global route and runs the detailed route in a process of its own.
 * A whole ``make signoff`` holds one detailed route again, and each stage keeps its

@@ -64,9 +64,10 @@ after detailed routing.
 Repair after global routing
 ---------------------------
 
-The repair stage of ``flow/grt_repair.tcl`` then ran on r11's global route. It reads
-the global route's parasitics from a file written by ``flow/grt_parasitics.tcl``, and
-the nets that it changes carry no wire parasitics until the route is rebuilt. Its own
+A first repair after global routing (the version of ``flow/grt_repair.tcl`` in 02ab596)
+then ran on r11's global route, in a session of its own. It read the global route's
+parasitics from a file, and the nets that it changed carried no wire parasitics until
+the route was rebuilt. Its own
 figures, and those of the new global route that it ends with:
 
 .. list-table::
@@ -101,5 +102,38 @@ The repair's own figures were far too optimistic: with no wire on the changed ne
 resize or a buffer looked better than it was, and the new route gave back most of the
 gain. Holding the route's parasitics fixed is therefore not enough, and the changed nets
 need an estimate while the repair runs.
+
+Repair in the session of the global route
+------------------------------------------
+
+An incremental route started from a database reroutes every net, which explains both the
+stalled repair above and r10's 85-minute route. In the session that built the route it
+reroutes only the changed nets. r12 ran the tree of r11 through the stock global route
+stage with its repair switched on (``SKIP_INCREMENTAL_REPAIR=0``, setup margin 10 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow log, r12)
+     - Time
+     - Result
+   * - pin access, global route
+     - 8 min, 8 min
+     - no overflow, 2.14 m
+   * - slew repair
+     - 4.6 min
+     - 187 nets, 340 buffers; incremental route of the changed nets 24 s
+   * - setup repair
+     - about 12 min
+     - +3.2 ps (5 endpoints inside the 10 ps margin), 1,105 resizes, 344 buffers, 7 clones
+   * - hold repair
+     - over 7 min at this record
+     - 2,137 endpoints, worst -52.9 ps and not falling after 360 iterations
+
+The flow's global route stage (``flow/grt_repair.tcl`` from this record on) therefore
+builds the route and repairs it in one session, with the clock net, port and Gray chain
+steps first and an incremental route after each group of changes. Its first run, on
+r11's tree, had finished the global route (no overflow, 8 min) and was repairing at the
+time of this record.
 
 Not run: detailed route, sign-off. The tree's remaining hold misses were not traced.

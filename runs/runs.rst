@@ -154,10 +154,21 @@ where their figures come from, and no run has reached GDS.
      - not recorded
    * - r11, global route
      - b05c83d (tree of b1f66af on r9's placement)
-     - global route
-     - -284.6 (SS, global-route parasitics; r9 -391.6 read the same way)
+     - global route, repaired in a session of its own
+     - -284.6 before, -233.0 after (SS, global-route parasitics; r9 -391.6 read the same way)
      - -79,830
-     - -76.0 (r9 -305.6)
+     - -76.0 before, -78.1 after (r9 -305.6)
+     - 0
+     - not run
+     - 160,752 / not counted
+     - not recorded
+
+   * - r12, global route
+     - b05c83d (tree of r11)
+     - global route with the stock repair in its session
+     - +3.2 after setup repair (SS, global-route parasitics)
+     - 0
+     - -52.9, repair still running at this record
      - 0
      - not run
      - 160,752 / not counted
