@@ -713,8 +713,14 @@ Timing closure
 Timing is repaired three times. After placement, setup is repaired with placement
 parasitics. After the clock tree, setup and hold are repaired against the built tree,
 with a hold margin of 15 ps, because the port budgets count from the tree's mean
-arrival. The global route stage then routes the design and repairs it against the
-parasitics of the global route, in the same session:
+arrival. After global routing, slew, setup (with a margin of 10 ps) and hold are
+repaired against the global route's parasitics in the session that built the route,
+where each repair move reroutes only its own nets. An incremental route started from a
+database reroutes every net, on every move, so a repair in a session of its own makes
+no progress.
+
+What remains after detailed routing is repaired by hand on the routed database
+(``make eco_only``), against parasitics extracted from the wires:
 
 #. Each clock net whose sinks see more than 60 ps of slew is split into groups of at
    most 12 sinks within 20 um. A clock gate gets a clone for each group, and a tree
@@ -725,19 +731,15 @@ parasitics of the global route, in the same session:
    stage are removed.
 #. Slew and capacitance are repaired with ``scan_enable`` and ``scan_mode`` free, so
    that their nets count, then setup with a margin of 10 ps, then hold with 15 ps.
+#. Only new, moved and resized cells are legalized.
 
-After each of these groups only new, moved and resized cells are legalized, and the
-changed nets are routed again incrementally. The route and the repair share one session
-because an incremental route started from a database reroutes every net, and then did
-so on every repair move. The clock limit of 60 ps is judged at TT, and the routed clock
-nets read about the same at SS, where the repair measures them.
-
-The same repair can be run by hand on a detailed route (``make eco_only``), against
-parasitics extracted from the wires. It then removes every signal wire and routes the
-design again from a new global route, with the detailed route in a process of its own
-so that it does not share memory with the timing data. Keeping the unchanged wires does
-not work with this router: in run r10 the incremental global route rerouted every net
-for 85 minutes, and the detailed route then laid new wires over the kept ones.
+The ECO then removes every signal wire and routes the design again from a new global
+route, with the detailed route in a process of its own so that it does not share memory
+with the timing data. Keeping the unchanged wires does not work with this router: in
+run r10 the incremental global route rerouted every net for 85 minutes, and the
+detailed route then laid new wires over the kept ones. The clock limit of 60 ps is
+judged at TT, and the routed clock nets read about the same at SS, where the ECO
+measures them.
 
 Size parameter
 ==============

@@ -63,11 +63,13 @@ export PRE_CTS_TCL = $(MOOREA_FLOW)/cts.tcl
 export POST_CTS_TCL = $(MOOREA_FLOW)/cts.tcl
 
 # routing
-# the global route stage is the flow's own (flow/grt_repair.tcl), with its own repair
-export SKIP_INCREMENTAL_REPAIR = 1
+# repair at global route in the session that built the route, where each move reroutes
+# only its own nets
+export SKIP_INCREMENTAL_REPAIR = 0
+export SETUP_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(MOOREA_FLOW)/global_route.tcl
 
-# repair at global routing, and by ECO on the routed database
+# ECO on the routed database
 # the clock slew limit of 60 ps is judged at TT; the routed clock nets read about the same
 # at SS, where the repair measures them
 export MOOREA_REPAIR_CLOCK_SLEW = 60

@@ -66,17 +66,11 @@ cts: place
 	$(call MOOREA_STAGE,cts,place,$(addprefix $(MOOREA_ROOT)/flow/,cts.tcl scan.tcl setup.tcl) $(MOOREA_ROOT)/constraints/func.sdc, \
 		$(ORFS) do-cts &&)
 
-# global route and repair in one session, since an incremental route started from a
-# database reroutes every net: clock nets, port buffers, Gray chains, slew, setup and
-# hold against global-route parasitics (doc/plan.rst, section Timing closure)
-MOOREA_ROUTE_INPUTS = $(addprefix $(MOOREA_ROOT)/flow/,grt_repair.tcl repair.tcl setup.tcl global_route.tcl) \
-	$(MOOREA_ROOT)/constraints/func.sdc
-
+# global route, with the stock repair of slew, setup and hold in the same session, since an
+# incremental route started from a database reroutes every net
 global_route: cts
-	$(call MOOREA_STAGE,global_route,cts,$(MOOREA_ROUTE_INPUTS), \
-		rm -f $(MOOREA_RESULTS)/5_1_grt.odb && \
-		$(ORFS) run RUN_SCRIPT=$(MOOREA_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt && \
-		test -s $(MOOREA_RESULTS)/5_1_grt.odb &&)
+	$(call MOOREA_STAGE,global_route,cts,$(MOOREA_ROOT)/flow/global_route.tcl $(MOOREA_ROOT)/constraints/func.sdc, \
+		$(ORFS) do-grt &&)
 
 # the first pass of the detailed route had passed 47 GB at 80% in run r8, so the stage
 # stops at once where memory and swap together cannot hold about 60 GB

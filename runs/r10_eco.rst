@@ -73,8 +73,8 @@ swap. The run was stopped there. No GDS and no sign-off came from r10.
 What followed
 -------------
 
-* The repair moved before the detailed route, into the global route stage
-  (``flow/grt_repair.tcl``), so that the design is routed in detail once
+* Slew, setup and hold are repaired in the global route stage, in the session that
+  builds the route, so that the design is routed in detail once
   (``r11_clock_spread.rst``).
 * The ECO on a routed database (``make eco_only``) removes every signal wire before its
   new global route and runs the detailed route in a process of its own.

@@ -130,10 +130,19 @@ stage with its repair switched on (``SKIP_INCREMENTAL_REPAIR=0``, setup margin 1
      - over 7 min at this record
      - 2,137 endpoints, worst -52.9 ps and not falling after 360 iterations
 
-The flow's global route stage (``flow/grt_repair.tcl`` from this record on) therefore
-builds the route and repairs it in one session, with the clock net, port and Gray chain
-steps first and an incremental route after each group of changes. Its first run, on
-r11's tree, had finished the global route (no overflow, 8 min) and was repairing at the
-time of this record.
+A stage that built the route and then ran the clock net, port and Gray chain steps of
+``flow/repair.tcl`` in the same session (``flow/grt_repair.tcl`` of 77b3e9b) routed r11's
+tree (no overflow, 8 min) and split 597 clock nets with 746 clones and buffers, but the
+next parasitic estimate stopped it:
+
+.. code-block:: text
+
+    repair: 597 clock nets over 60 ps split, 746 gates and buffers added, 0 gates resized
+    repair: 4 port buffers added
+    [ERROR EST-0104] inconsistent parasitics state
+
+Cells and nets made directly in the database after an estimate leave the estimator
+inconsistent. The flow therefore runs the stock repair at global route (r12's settings),
+and the clock net, port and Gray chain steps stay in the ECO on a routed database.
 
 Not run: detailed route, sign-off. The tree's remaining hold misses were not traced.
