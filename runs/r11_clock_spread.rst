@@ -127,8 +127,9 @@ stage with its repair switched on (``SKIP_INCREMENTAL_REPAIR=0``, setup margin 1
      - about 12 min
      - +3.2 ps (5 endpoints inside the 10 ps margin), 1,105 resizes, 344 buffers, 7 clones
    * - hold repair
-     - over 7 min at this record
-     - 2,137 endpoints, worst -52.9 ps and not falling after 360 iterations
+     - over 45 min at this record
+     - 2,137 endpoints at the start; worst -40.2 ps and TNS -1.85 ns after 2,140
+       iterations, still running, each hold buffer followed by its own incremental route
 
 A stage that built the route and then ran the clock net, port and Gray chain steps of
 ``flow/repair.tcl`` in the same session (``flow/grt_repair.tcl`` of 77b3e9b) routed r11's

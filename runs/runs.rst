@@ -168,7 +168,7 @@ where their figures come from, and no run has reached GDS.
      - global route with the stock repair in its session
      - +3.2 after setup repair (SS, global-route parasitics)
      - 0
-     - -52.9, repair still running at this record
+     - -40.2 (TNS -1.85 ns), hold repair still running at this record
      - 0
      - not run
      - 160,752 / not counted
