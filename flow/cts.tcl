@@ -129,6 +129,11 @@ if {![info exists ::moorea_sram_clocks]} {
     global_connect
     puts "cts: [llength $gates] clock gates, $clones clones"
 
+    # the placer buffers no input under case analysis, so the scan ports get theirs here
+    source $::env(MOOREA_FLOW)/repair.tcl
+    moorea_buffer_ports
+    moorea_remove_gray_buffers
+
     # the enables now reach several clones each
     estimate_parasitics -placement
     repair_design
@@ -311,13 +316,21 @@ global_connect
 source $::env(MOOREA_FLOW)/scan.tcl
 scan_restitch_by_leaf
 
-# the new chain ends drive long unbuffered wires to the scan_out pins
-estimate_parasitics -placement
-repair_design
-
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MOOREA_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# leaf nets over the clock slew limit
+# placement parasitics read 10 ps under the limit, because the worst clock pin of run r11
+# read 82 ps at placement and 132 ps at global route
+source $::env(MOOREA_FLOW)/repair.tcl
+moorea_split_clock_nets [expr {$::env(MOOREA_REPAIR_CLOCK_SLEW) - 10}] _split
+
+# the new chain ends drive long unbuffered wires to the scan_out pins
+estimate_parasitics -placement
+repair_design
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -20,9 +20,12 @@ set ::clock_tree_built 1
 read_sdc $::env(MOOREA_SDC)
 set_propagated_clock [all_clocks]
 
-set ::moorea_repair_tag _eco
 set start_places [moorea_start_places]
 source $::env(MOOREA_FLOW)/repair.tcl
+moorea_repair_report start
+moorea_split_clock_nets $::env(MOOREA_REPAIR_CLOCK_SLEW) _eco
+moorea_buffer_ports
+moorea_remove_gray_buffers
 moorea_repair_design
 moorea_repair_timing
 moorea_legalize $start_places

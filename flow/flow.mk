@@ -5,10 +5,18 @@ MOOREA_RESULTS = $(MOOREA_WORK)/results/asap7/moorea_imp/base
 MOOREA_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # DFFHQx4 has no scan twin, and the platform overwrites a DONT_USE_CELLS set in the design configuration
+MOOREA_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = nice $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(MOOREA_ROOT)/flow/config.mk WORK_HOME=$(MOOREA_WORK) \
 	MOOREA_LIB_DIR=$(MOOREA_WORK)/lib NUM_CORES=8 \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+	DONT_USE_CELLS="$(MOOREA_DONT_USE)"
+
+# the repairs after the tree may also use the HB delay cells, which the platform's *xp*
+# pattern bars, because hold repair with plain buffers needed several per endpoint and
+# took over 45 minutes at global route in run r12
+MOOREA_DONT_USE_HOLD = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+	AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_AFTER_TREE = $(ORFS) DONT_USE_CELLS="$(MOOREA_DONT_USE_HOLD)"
 
 MOOREA_MACRO_LIBS = $(MOOREA_WORK)/lib/fakeram_256x128.lib $(MOOREA_WORK)/lib/fakeregfile_32x46.lib
 
@@ -63,14 +71,15 @@ place: floorplan
 		cp $(MOOREA_RESULTS)/3_6_place_repair_timing.odb $(MOOREA_RESULTS)/3_place.odb &&)
 
 cts: place
-	$(call MOOREA_STAGE,cts,place,$(addprefix $(MOOREA_ROOT)/flow/,cts.tcl scan.tcl setup.tcl) $(MOOREA_ROOT)/constraints/func.sdc, \
-		$(ORFS) do-cts &&)
+	$(call MOOREA_STAGE,cts,place,$(addprefix $(MOOREA_ROOT)/flow/,cts.tcl scan.tcl setup.tcl repair.tcl flow.mk) \
+		$(MOOREA_ROOT)/constraints/func.sdc, \
+		$(ORFS_AFTER_TREE) do-cts &&)
 
 # global route, with the stock repair of slew, setup and hold in the same session, since an
 # incremental route started from a database reroutes every net
 global_route: cts
 	$(call MOOREA_STAGE,global_route,cts,$(MOOREA_ROOT)/flow/global_route.tcl $(MOOREA_ROOT)/constraints/func.sdc, \
-		$(ORFS) do-grt &&)
+		$(ORFS_AFTER_TREE) do-grt &&)
 
 # the first pass of the detailed route had passed 47 GB at 80% in run r8, so the stage
 # stops at once where memory and swap together cannot hold about 60 GB
@@ -78,10 +87,11 @@ ROUTE_MEMORY_KB = 60000000
 MOOREA_ROUTE_MEMORY = awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTE_MEMORY_KB)) \
 	{print "route: memory and swap below $(ROUTE_MEMORY_KB) kB"; exit 1}}' /proc/meminfo
 
+# the detailed route runs alone and takes 12 of the 15 cores
 route: global_route
 	$(MOOREA_ROUTE_MEMORY)
 	$(call MOOREA_STAGE,route,global_route,/dev/null, \
-		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc &&)
+		$(ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc &&)
 
 # fill, final report with extracted parasitics, netlist and GDS
 finish: route

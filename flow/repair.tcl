@@ -5,7 +5,6 @@ proc moorea_repair_report {stage} {
     report_worst_slack -min -digits 1
     report_check_types -max_slew -max_capacitance -violators
 }
-moorea_repair_report start
 
 # clock nets whose sinks spread too far for one driver
 # each is split by halving across its longer side until a group has at most 12 sinks
@@ -35,128 +34,133 @@ proc moorea_centroid {loads} {
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-set clock_slew_limit $::env(MOOREA_REPAIR_CLOCK_SLEW)
-set clock_nets {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match ICG* $master] && ![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend clock_nets [list $inst [$iterm getNet]]
+proc moorea_split_clock_nets {slew_limit tag} {
+    set block [ord::get_db_block]
+    set clock_nets {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match ICG* $master] && ![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend clock_nets [list $inst [$iterm getNet]]
+            }
         }
     }
-}
-set split_nets 0
-set new_drivers 0
-set sink_limit 12
-set span_limit [moorea_dbu 20]
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-set resized_gates 0
-foreach entry $clock_nets {
-    lassign $entry driver net
-    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : ""}
-    }] ""]
-    if {[llength $loads] < 2} continue
-    set worst 0
-    foreach load $loads {
-        set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
-    }
-    if {$worst <= $clock_slew_limit} continue
-    set groups [moorea_split_loads $loads $sink_limit $span_limit]
-    if {[llength $groups] < 2} {
+    set split_nets 0
+    set new_drivers 0
+    set sink_limit 12
+    set span_limit [moorea_dbu 20]
+    set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+    set resized_gates 0
+    foreach entry $clock_nets {
+        lassign $entry driver net
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""}
+        }] ""]
+        if {[llength $loads] < 2} continue
+        set worst 0
+        foreach load $loads {
+            set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
+        }
+        if {$worst <= $slew_limit} continue
+        set groups [moorea_split_loads $loads $sink_limit $span_limit]
+        if {[llength $groups] < 2} {
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                $driver swapMaster $strong_gate
+                incr resized_gates
+            }
+            continue
+        }
+        incr split_nets
+        set index 0
         if {[string match ICG* [[$driver getMaster] getName]]} {
-            $driver swapMaster $strong_gate
-            incr resized_gates
-        }
-        continue
-    }
-    incr split_nets
-    set index 0
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-        set inputs [lmap pin {CLK ENA SE} {[$driver findITerm $pin] getNet}]
-        foreach group $groups {
-            if {$index == 0} {
-                set gate $driver
-            } else {
-                set gate [odb::dbInst_create $block [$driver getMaster] [$driver getName]${::moorea_repair_tag}$index]
-                foreach pin {CLK ENA SE} input $inputs {
-                    [$gate findITerm $pin] connect $input
+            set inputs [lmap pin {CLK ENA SE} {[$driver findITerm $pin] getNet}]
+            foreach group $groups {
+                if {$index == 0} {
+                    set gate $driver
+                } else {
+                    set gate [odb::dbInst_create $block [$driver getMaster] [$driver getName]$tag$index]
+                    foreach pin {CLK ENA SE} input $inputs {
+                        [$gate findITerm $pin] connect $input
+                    }
+                    set group_net [odb::dbNet_create $block [$net getName]$tag$index]
+                    [$gate findITerm GCLK] connect $group_net
+                    foreach load $group {
+                        $load disconnect
+                        $load connect $group_net
+                    }
+                    incr new_drivers
                 }
-                set group_net [odb::dbNet_create $block [$net getName]${::moorea_repair_tag}$index]
-                [$gate findITerm GCLK] connect $group_net
+                $gate setLocation {*}[moorea_centroid $group]
+                $gate setPlacementStatus PLACED
+                incr index
+            }
+        } else {
+            foreach group $groups {
+                set buffer [odb::dbInst_create $block $clock_buffer [$driver getName]$tag$index]
+                set group_net [odb::dbNet_create $block [$net getName]$tag$index]
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $group_net
                 foreach load $group {
                     $load disconnect
                     $load connect $group_net
                 }
+                $buffer setLocation {*}[moorea_centroid $group]
+                $buffer setPlacementStatus PLACED
                 incr new_drivers
+                incr index
             }
-            $gate setLocation {*}[moorea_centroid $group]
-            $gate setPlacementStatus PLACED
-            incr index
-        }
-    } else {
-        foreach group $groups {
-            set buffer [odb::dbInst_create $block $clock_buffer [$driver getName]${::moorea_repair_tag}$index]
-            set group_net [odb::dbNet_create $block [$net getName]${::moorea_repair_tag}$index]
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $group_net
-            foreach load $group {
-                $load disconnect
-                $load connect $group_net
-            }
-            $buffer setLocation {*}[moorea_centroid $group]
-            $buffer setPlacementStatus PLACED
-            incr new_drivers
-            incr index
         }
     }
+    global_connect
+    puts "repair: $split_nets clock nets over $slew_limit ps split, $new_drivers gates and buffers added, $resized_gates gates resized"
 }
-global_connect
-puts "repair: $split_nets clock nets over $clock_slew_limit ps split, $new_drivers gates and buffers added, $resized_gates gates resized"
 
 # a buffer between each port and its logic
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^(core|rx|scan)_clk} [$bterm getName]]} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} continue
-    set buffered 1
-    foreach iterm $iterms {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set buffered 0
-        }
-    }
-    if {$buffered} continue
-    set name [$bterm getName]
-    set buffer [odb::dbInst_create $block $port_buffer port_buffer_[regsub -all {[][]} $name _]]
-    set port_net [odb::dbNet_create $block port_net_[regsub -all {[][]} $name _]]
-    if {[$bterm getIoType] eq "INPUT"} {
+proc moorea_buffer_ports {} {
+    set block [ord::get_db_block]
+    set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^(core|rx|scan)_clk} [$bterm getName]]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} continue
+        set buffered 1
         foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $port_net
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffered 0
+            }
         }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
-    } else {
-        $bterm disconnect
-        $bterm connect $port_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
+        if {$buffered} continue
+        set name [$bterm getName]
+        set buffer [odb::dbInst_create $block $port_buffer port_buffer_[regsub -all {[][]} $name _]]
+        set port_net [odb::dbNet_create $block port_net_[regsub -all {[][]} $name _]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        } else {
+            $bterm disconnect
+            $bterm connect $port_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        }
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
     }
-    set box [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
+    global_connect
+    puts "repair: $port_buffers port buffers added"
 }
-global_connect
-puts "repair: $port_buffers port buffers added"
 
 # buffer chains on the gray pointer bits
 # timing repair strung up to 20 buffers in series ahead of a first synchronizer stage in
@@ -171,26 +175,29 @@ proc moorea_driver {net} {
     }
     return ""
 }
-set chain_buffers {}
-foreach inst [$block getInsts] {
-    if {![regexp {u_(write|read)_pointer_sync\.stage1_q} [$inst getName]]} continue
-    set net [[$inst findITerm D] getNet]
-    while {[set driver [moorea_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-        if {[llength $loads] != 1 || [llength [$net getBTerms]] || ![regexp {^\w+$} [$driver getName]]} break
-        lappend chain_buffers [$driver getName]
-        set net [[$driver findITerm A] getNet]
+proc moorea_remove_gray_buffers {} {
+    set block [ord::get_db_block]
+    set chain_buffers {}
+    foreach inst [$block getInsts] {
+        if {![regexp {u_(write|read)_pointer_sync\.stage1_q} [$inst getName]]} continue
+        set net [[$inst findITerm D] getNet]
+        while {[set driver [moorea_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+            if {[llength $loads] != 1 || [llength [$net getBTerms]] || ![regexp {^\w+$} [$driver getName]]} break
+            lappend chain_buffers [$driver getName]
+            set net [[$driver findITerm A] getNet]
+        }
     }
-}
-# remove_buffers strips every buffer of the design when a name matches nothing, so only
-# plain names that the database holds are passed
-if {[llength $chain_buffers]} {
-    if {[llength [get_cells $chain_buffers]] != [llength $chain_buffers]} {
-        utl::error FLW 941 "gray pointer buffers not found by name"
+    # remove_buffers strips every buffer of the design when a name matches nothing, so only
+    # plain names that the database holds are passed
+    if {[llength $chain_buffers]} {
+        if {[llength [get_cells $chain_buffers]] != [llength $chain_buffers]} {
+            utl::error FLW 941 "gray pointer buffers not found by name"
+        }
+        remove_buffers {*}$chain_buffers
     }
-    remove_buffers {*}$chain_buffers
+    puts "repair: [llength $chain_buffers] buffers removed from gray pointer bits"
 }
-puts "repair: [llength $chain_buffers] buffers removed from gray pointer bits"
 
 # slew and capacitance, with the test enables free so that their nets are seen
 proc moorea_repair_design {} {

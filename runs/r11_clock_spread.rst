@@ -127,9 +127,11 @@ stage with its repair switched on (``SKIP_INCREMENTAL_REPAIR=0``, setup margin 1
      - about 12 min
      - +3.2 ps (5 endpoints inside the 10 ps margin), 1,105 resizes, 344 buffers, 7 clones
    * - hold repair
-     - over 45 min at this record
-     - 2,137 endpoints at the start; worst -40.2 ps and TNS -1.85 ns after 2,140
-       iterations, still running, each hold buffer followed by its own incremental route
+     - over 45 min, ended with the session
+     - 2,137 endpoints at the start (-76.0 ps, TNS -12.3 ns), the worst of them in the write
+       buffer of the crossbar; worst -18.4 ps and TNS -0.50 ns after 2,190 iterations,
+       when the end of the session stopped the run, each hold buffer followed by its own
+       incremental route
 
 A stage that built the route and then ran the clock net, port and Gray chain steps of
 ``flow/repair.tcl`` in the same session (``flow/grt_repair.tcl`` of 77b3e9b) routed r11's

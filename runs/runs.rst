@@ -168,7 +168,7 @@ where their figures come from, and no run has reached GDS.
      - global route with the stock repair in its session
      - +3.2 after setup repair (SS, global-route parasitics)
      - 0
-     - -40.2 (TNS -1.85 ns), hold repair still running at this record
+     - -18.4 (TNS -0.50 ns) after 2,190 hold iterations from -76.0 (TNS -12.3 ns), when the session ended the run; no database written
      - 0
      - not run
      - 160,752 / not counted
