@@ -711,27 +711,28 @@ Timing closure
 ==============
 
 Timing is repaired three times. After placement, setup is repaired with placement
-parasitics. After the clock tree, setup and hold are repaired against the built tree,
+parasitics. The clock tree stage first gives each scan port a buffer at its pin (the
+placer buffers no input under case analysis) and removes single-load buffers between a
+Gray pointer bit's last gate and its first synchronizer stage. After the tree, each
+leaf clock net whose sinks see more than 50 ps of slew with placement parasitics is
+split into groups of at most 12 sinks within 20 um. A clock gate gets a clone for each
+group, and a tree buffer gets a BUFx12f for each group, so that no sink gains a stage
+over its neighbours. The estimate is held 10 ps under the clock slew limit of 60 ps,
+because the worst clock pin of run r11 read 82 ps with placement parasitics and 132 ps
+after global routing. Slew, setup and hold are then repaired against the built tree,
 with a hold margin of 15 ps, because the port budgets count from the tree's mean
 arrival. After global routing, slew, setup (with a margin of 10 ps) and hold are
 repaired against the global route's parasitics in the session that built the route,
 where each repair move reroutes only its own nets. An incremental route started from a
 database reroutes every net, on every move, so a repair in a session of its own makes
-no progress.
+no progress. Both repairs after the tree may use the HB delay cells for hold.
 
 What remains after detailed routing is repaired by hand on the routed database
-(``make eco_only``), against parasitics extracted from the wires:
-
-#. Each clock net whose sinks see more than 60 ps of slew is split into groups of at
-   most 12 sinks within 20 um. A clock gate gets a clone for each group, and a tree
-   buffer gets a BUFx12f for each group, so that no sink gains a stage over its
-   neighbours.
-#. Each port that meets logic directly gets a buffer at its pin.
-#. Single-load buffers between a Gray pointer bit's last gate and its first synchronizer
-   stage are removed.
-#. Slew and capacitance are repaired with ``scan_enable`` and ``scan_mode`` free, so
-   that their nets count, then setup with a margin of 10 ps, then hold with 15 ps.
-#. Only new, moved and resized cells are legalized.
+(``make eco_only``), against parasitics extracted from the wires, with the same steps:
+clock nets over 60 ps split, port buffers, Gray chain buffers removed, slew and
+capacitance repaired with ``scan_enable`` and ``scan_mode`` free so that their nets
+count, then setup with a margin of 10 ps and hold with 15 ps. Only new, moved and
+resized cells are legalized.
 
 The ECO then removes every signal wire and routes the design again from a new global
 route, with the detailed route in a process of its own so that it does not share memory

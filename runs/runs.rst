@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design (``NUM_BANKS`` = 8, 888 ps). 
 the slow corner with placement parasitics, scan flops, 5% derates (10% on the macros)
 and 27 ps of setup uncertainty, read by OpenSTA on ``3_place.odb`` against
 ``constraints/func.sdc``. Hold is with ideal clocks up to placement. The tree rows say
-where their figures come from, and no run has reached GDS.
+where their figures come from. r9 was the first run to reach GDS.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,26 @@ where their figures come from, and no run has reached GDS.
      - 0
      - not run
      - 160,752 / not counted
+     - not recorded
+   * - r13, tree
+     - b05c83d (flow a22ffcd, netlist with every flip-flop kept)
+     - clock tree, with leaf clock nets split and scan ports buffered in the stage
+     - +10.2 (flow's repair, SS, placement parasitics)
+     - 0
+     - +8.1, RSZ-0064 inside the 15 ps margin
+     - not run
+     - not run
+     - 161,403 / not counted
+     - not recorded
+   * - r13, global route
+     - b05c83d (flow a22ffcd)
+     - global route with the stock repair in its session
+     - +4.1 after setup repair (flow log, global-route parasitics)
+     - 0
+     - -13.3 (TNS -30.8 ps) after hold repair from -34.5 (TNS -0.75 ns), RSZ-0064
+     - 0
+     - not run
+     - 161,403 / 174,650
      - not recorded
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
