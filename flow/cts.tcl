@@ -129,9 +129,7 @@ if {![info exists ::moorea_sram_clocks]} {
     global_connect
     puts "cts: [llength $gates] clock gates, $clones clones"
 
-    # the placer buffers no input under case analysis, so the scan ports get theirs here
     source $::env(MOOREA_FLOW)/repair.tcl
-    moorea_buffer_ports
     moorea_remove_gray_buffers
 
     # the enables now reach several clones each
@@ -316,6 +314,11 @@ global_connect
 source $::env(MOOREA_FLOW)/scan.tcl
 scan_restitch_by_leaf
 
+# the placer buffers no input under case analysis, and the restitch moved the chain ends,
+# so the scan ports get their buffers here
+source $::env(MOOREA_FLOW)/repair.tcl
+moorea_buffer_ports
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MOOREA_SDC)
@@ -325,13 +328,14 @@ estimate_parasitics -placement
 # leaf nets over the clock slew limit
 # placement parasitics read 10 ps under the limit, because the worst clock pin of run r11
 # read 82 ps at placement and 132 ps at global route
-source $::env(MOOREA_FLOW)/repair.tcl
 moorea_split_clock_nets [expr {$::env(MOOREA_REPAIR_CLOCK_SLEW) - 10}] _split
 
-# the new chain ends drive long unbuffered wires to the scan_out pins
+# the new chain ends drive long unbuffered wires to the scan_out pins, and the clones
+# load the scan_enable net, which repair_design leaves alone under case analysis
 estimate_parasitics -placement
-repair_design
+moorea_repair_design
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+moorea_check_port_nets
 check_placement -verbose

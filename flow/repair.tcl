@@ -134,21 +134,22 @@ proc moorea_buffer_ports {} {
             }
         }
         if {$buffered} continue
+        # the port keeps its net, whose name is the port's, and the logic moves to a new
+        # net; a net named after an output port but cut from it is written to the netlist
+        # as the port bit itself, which in run r13 joined a register's output to scan_out[15]
         set name [$bterm getName]
         set buffer [odb::dbInst_create $block $port_buffer port_buffer_[regsub -all {[][]} $name _]]
-        set port_net [odb::dbNet_create $block port_net_[regsub -all {[][]} $name _]]
+        set logic_net [odb::dbNet_create $block port_net_[regsub -all {[][]} $name _]]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $logic_net
+        }
         if {[$bterm getIoType] eq "INPUT"} {
-            foreach iterm $iterms {
-                $iterm disconnect
-                $iterm connect $port_net
-            }
             [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $port_net
+            [$buffer findITerm Y] connect $logic_net
         } else {
-            $bterm disconnect
-            $bterm connect $port_net
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $port_net
+            [$buffer findITerm A] connect $logic_net
+            [$buffer findITerm Y] connect $net
         }
         set box [$bterm getBBox]
         set core [$block getCoreArea]
@@ -214,4 +215,21 @@ proc moorea_repair_timing {} {
     moorea_repair_report "after setup repair"
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     moorea_repair_report "after hold repair"
+}
+
+# a net that carries a port's name but not the port is written to the netlist as the
+# port bit, which joins two drivers there
+proc moorea_check_port_nets {} {
+    set block [ord::get_db_block]
+    set misnamed {}
+    foreach bterm [$block getBTerms] {
+        set net [$block findNet [$bterm getName]]
+        if {$net ne "NULL" && [$bterm getNet] ne $net} {
+            lappend misnamed [$bterm getName]
+        }
+    }
+    if {[llength $misnamed]} {
+        utl::error FLW 942 "nets named after ports but not connected to them: $misnamed"
+    }
+    puts "repair: every net named after a port connects to it"
 }

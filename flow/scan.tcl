@@ -269,9 +269,15 @@ proc scan_restitch_by_leaf {} {
             lappend old_nets [$si getNet]
             $si disconnect
         }
+        # the net left behind loses the port's name, since a net named after a port but
+        # cut from it is written to the netlist as the port bit (scan_out[15] in run r13)
         set output [$block findBTerm "scan_out\[$index\]"]
-        lappend old_nets [$output getNet]
+        set output_net [$output getNet]
+        lappend old_nets $output_net
         $output disconnect
+        if {$output_net ne "NULL" && [$output_net getName] eq [$output getName]} {
+            $output_net rename "scan_out_${index}_released"
+        }
         scan_connect $order $index
         foreach net [lsort -unique $old_nets] {
             scan_remove_dead_buffer $net
