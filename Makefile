@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: ci ci-signoff ci-early ci-flow model four-state four-state-bad scan-shift scan-shift-bad handoff signoff clean
+.PHONY: ci ci-signoff ci-early ci-flow model four-state four-state-bad scan-shift scan-shift-bad handoff signoff clean clock-trees
 
 # every landing: lock, design, bench, coverage and mutants beside the flow through
 # placement, then the early constraint check, the floorplan check and the
@@ -49,10 +49,19 @@ signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
-	$(MAKE) clock_report || status=1; \
+	$(MAKE) clock-trees || status=1; \
 	$(MAKE) gray_report || status=1; \
 	$(MAKE) slvt_share || status=1; \
 	$(MAKE) floorplan_check || status=1; \
+	exit $$status
+
+# insertion and skew at both corners, each run whatever the other gives
+clock-trees: $(MOOREA_MACRO_LIBS)
+	status=0; \
+	( $(MOOREA_TIMING) && MOOREA_CORNER=slow MOOREA_REPORT_FILE=$(MOOREA_REPORTS)/clock_tree_slow.txt \
+		$(MOOREA_OPENROAD) tests/clock_report/clock_report.tcl ) || status=1; \
+	( $(MOOREA_TIMING) && MOOREA_CORNER=fast MOOREA_REPORT_FILE=$(MOOREA_REPORTS)/clock_tree_fast.txt \
+		$(MOOREA_OPENROAD) tests/clock_report/clock_report.tcl ) || status=1; \
 	exit $$status
 
 # a pattern through all 24 chains of a database, by default the finished one; the bad

@@ -35,6 +35,16 @@ set_max_delay 800 -ignore_clock_latency -from $reset_ports
 # resets have no hold requirement against any clock edge
 set_false_path -hold -from $reset_ports
 
+# gray pointer crossings
+# scan_enable selects SI at every register in this mode, so the D input of a first synchronizer
+# stage is never captured, and its hold against the other lane's tree on scan_clk is not checked;
+# the scan shift simulation holds scan_enable at 1 and checks a random pattern through every
+# chain, which a register taking D would corrupt
+for {set lane 0} {$lane < 12} {incr lane} {
+    set_false_path -hold -to [get_pins "g_lane?$lane?.u_lane_buffer.u_write_pointer_sync.stage1_q*/D"]
+    set_false_path -hold -to [get_pins "g_lane?$lane?.u_lane_buffer.u_read_pointer_sync.stage1_q*/D"]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -381,7 +381,9 @@ and is constrained by ``set_max_delay -ignore_clock_latency 0.8`` from the launc
 to the first synchronizer flop, with ``set_false_path -hold``, because the Gray code
 lets at most one bit change per write or read and the bound keeps the bus spread below
 one period. The team's script reports every bit of the 24 buses against 800 ps and a
-bit-to-bit spread of 200 ps.
+bit-to-bit spread of 200 ps. In shift mode both ends of a pointer bus are clocked by
+``scan_clk``, through a lane tree and the core tree, and every register takes SI, so
+the first synchronizer stages' D inputs are excepted from hold there as well.
 
 Resets
 ======
@@ -711,15 +713,18 @@ Timing closure
 ==============
 
 Timing is repaired three times. After placement, setup is repaired with placement
-parasitics. The clock tree stage first gives each scan port a buffer at its pin (the
-placer buffers no input under case analysis) and removes single-load buffers between a
-Gray pointer bit's last gate and its first synchronizer stage. After the tree, each
+parasitics. The clock tree stage first removes single-load buffers between a Gray
+pointer bit's last gate and its first synchronizer stage. After the tree and the scan
+chain restitch, each scan port gets a buffer at its pin (the placer buffers no input
+under case analysis), the port keeping the net that bears its name, and each
 leaf clock net whose sinks see more than 50 ps of slew with placement parasitics is
 split into groups of at most 12 sinks within 20 um. A clock gate gets a clone for each
 group, and a tree buffer gets a BUFx12f for each group, so that no sink gains a stage
 over its neighbours. The estimate is held 10 ps under the clock slew limit of 60 ps,
 because the worst clock pin of run r11 read 82 ps with placement parasitics and 132 ps
-after global routing. Slew, setup and hold are then repaired against the built tree,
+after global routing. Slew is then repaired with ``scan_enable`` and ``scan_mode`` free,
+so that the test enable net, which reaches every clock gate clone, counts, and setup and
+hold are repaired against the built tree,
 with a hold margin of 15 ps, because the port budgets count from the tree's mean
 arrival. After global routing, slew, setup (with a margin of 10 ps) and hold are
 repaired against the global route's parasitics in the session that built the route,

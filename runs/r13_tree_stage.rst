@@ -79,3 +79,89 @@ skew limit of 80 ps:
 The gated and free registers are balanced on average, so the miss lies in the depth of
 the tree (about 12 buffer stages from the clock mux to a register, read on r11's global
 route) and in the spread within each part, not in the balance between them.
+
+Detailed route and finish
+-------------------------
+
+The detailed route ran on 12 threads for 75.6 minutes with a peak of 47.8 GB (a swap
+file held the excess) and ended with no violation after eight passes (62,507, 9,623,
+7,468, 267, 6, 1, 1, 0). It laid 1.737 m of wire and 2,178,280 vias. Fill, the final
+report, GDS and both corners' hand-off views followed without error. The final netlist
+holds 8,183 HB delay cells (8,177 of them HB4xp67), nearly all from hold repair.
+
+.. image:: r13_final.png
+   :width: 300
+
+Sign-off
+--------
+
+``signoff run`` in both modes and all corners (14 cores, ``--record``) took 1 h 35 min
+and ended::
+
+    SIGNOFF FAIL moorea_imp (not signed off): 22 passed; failed: equiv, rtl, structure; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r9
+     - r13
+   * - setup, func, SS
+     - -442 ps, 2,520 endpoints
+     - -72.0 ps, 159 endpoints (TNS -2.2 ns), worst in the crossbar's write buffer
+   * - hold, func
+     - -260 ps SS, -315 ps FF
+     - +26.8 ps SS, -3.0 ps FF (3 endpoints)
+   * - hold, shift
+     - -258 ps
+     - -75.6 ps FF, 103 endpoints, 99 of them the D input of a Gray pointer's first
+       synchronizer stage
+   * - clock slew over 60 ps at TT
+     - 3,756 pins
+     - 11 pins, worst 122.4 ps
+   * - port register skew
+     - core_clk 83.4 ps, rx_clk_10 45.0 ps
+     - core_clk 44.6 ps (1 register), rx_clk_3 50.2 ps, rx_clk_11 48.9 ps, rx_clk_6
+       44.9 ps, against 44.4 ps
+   * - slew over 320 ps, func SS
+     - 1,991 pins
+     - 1,864 pins, worst 3.38 ns at clock gate clone SE pins (the scan_enable net)
+   * - port buffers
+     - 47 ports without
+     - 1 port without (``scan_out[13]``)
+   * - equiv, rtl, structure
+     - rtl: 5,966 registers unproved
+     - 24 write buffer registers differ (equiv) and 23 (rtl); ``scan_out[15]`` has two
+       drivers
+   * - rtl, crossings, sdc
+     - fail
+     - crossings and sdc pass; rtl as above
+   * - IR drop
+     - 1.90% VSS
+     - 1.49%
+   * - DRC, LVS, routing, power, gatesim, bench
+     - pass
+     - pass
+
+The three failed checks have one cause. The tree stage moved ``scan_out[15]`` off a net
+that kept the port's name (the restitch leaves the old chain end's net, here between two
+wire buffers, in place), and a net named after a port but cut from it is written to the
+netlist as the port bit itself. The written netlist therefore joins that wire to the
+port, which gives ``scan_out[15]`` two drivers and changes the next states of the port 4
+write buffer registers that the joined wire feeds. The layout's own connectivity is
+right (LVS passes). The cause was found by running signoff's equiv on each stage's
+database (``--only equiv`` with a copy of the configuration in the build folder): it
+passes on ``2_floorplan.odb`` and ``3_place.odb`` and fails with the same 24 registers
+on ``4_cts.odb`` and ``5_1_grt.odb``. A query of ``6_final.odb`` found exactly one net
+named after a port and not connected to it. a298b03 renames the net left behind, keeps
+a buffered port's net on the port, buffers the scan ports after the restitch (the
+restitch had removed ``scan_out[13]``'s buffer), and stops the tree stage on any such
+net (FLW-0942, which fails on r13's ``6_final.odb`` and passes on ``3_place.odb``).
+
+The slew misses are the ``scan_enable`` net, which now reaches every clock gate clone's
+SE pin and which ``repair_design`` leaves alone under case analysis; a298b03 runs the
+slew repair after the tree with the test enables free. The shift mode hold misses are
+the Gray pointer crossings, timed on ``scan_clk`` from a lane tree to the core tree
+(0.25 ns against 0.36 ns of clock arrival at FF); in that mode the first stages take SI.
+``constraints/shift.sdc`` now excepts their D inputs from hold, with the reason in the
+file.

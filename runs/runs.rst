@@ -181,7 +181,7 @@ where their figures come from. r9 was the first run to reach GDS.
      - +8.1, RSZ-0064 inside the 15 ps margin
      - not run
      - not run
-     - 161,403 / not counted
+     - 161,383 / not counted
      - not recorded
    * - r13, global route
      - b05c83d (flow a22ffcd)
@@ -191,8 +191,18 @@ where their figures come from. r9 was the first run to reach GDS.
      - -13.3 (TNS -30.8 ps) after hold repair from -34.5 (TNS -0.75 ns), RSZ-0064
      - 0
      - not run
-     - 161,403 / 174,650
+     - 161,383 / 174,650
      - not recorded
+   * - r13, final
+     - b05c83d (flow a22ffcd, records 6d84a09)
+     - GDS and full sign-off (``SIGNOFF FAIL``: equiv, rtl, structure; open: slack, clocks, electrical)
+     - -72.0 (signoff, SS, extracted), 159 endpoints
+     - -2,225
+     - +26.8 (SS), -3.0 (FF) in func; -75.6 (FF) in shift
+     - 0
+     - 0 after 8 router passes; signoff drc passes
+     - 161,383 / 174,663
+     - 29,713 (final)
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
@@ -203,7 +213,10 @@ SDC. The records are ``r1_trial_placement.rst``, ``r2_reserved_slots.rst``,
 (tree experiments A to I, run r8 and the bench fix found by the synthesized netlist),
 ``r8_route.rst`` (the memory of the detailed route), ``r9_release.rst`` (the clean
 ``make signoff`` run on the frozen outline), ``r10_eco.rst`` (the ECO stage on r9's
-route) and ``r11_clock_spread.rst`` (clock gate clones bounded by spread). From the tree rows on, timing is
+route), ``r11_clock_spread.rst`` (clock gate clones bounded by spread) and
+``r13_tree_stage.rst`` (clock nets split in the tree stage, and the second full sign-off).
+``runs/signoff.csv`` holds the figures of r13's sign-off run, written by ``signoff run --record``
+in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
 RTL freeze
