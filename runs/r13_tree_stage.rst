@@ -165,3 +165,36 @@ the Gray pointer crossings, timed on ``scan_clk`` from a lane tree to the core t
 (0.25 ns against 0.36 ns of clock arrival at FF); in that mode the first stages take SI.
 ``constraints/shift.sdc`` now excepts their D inputs from hold, with the reason in the
 file.
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - four-state reset simulation
+     - pass, no unknown control output in 200 checked cycles
+   * - scan shift simulation
+     - fail: the Verilator build of the final netlist stopped on two drivers of
+       ``scan_out[15]``, the fault above
+   * - clock report, SS
+     - fail: core_clk 371.5 to 497.4 ps (125.9 ps of skew); rx_clk_3, 5, 7, 9, 10 and 11
+       at 81.2 to 94.9 ps of skew, the other lanes pass
+   * - clock report, FF
+     - fail: core_clk 254.6 to 364.3 ps (109.7 ps); every lane passes. Read after the run
+       (``make clock-trees``), since ``make signoff`` stopped the report after its first
+       corner
+   * - Gray pointer buses
+     - pass: all 24, worst bit 129.0 ps, worst spread 27.9 ps (r9: two buses failed)
+   * - SLVT share
+     - pass: 8.99% of 173,915 standard cells
+   * - floorplan and scan check
+     - pass, 16 of 16 (read on a placement rebuilt from the same inputs, whose database
+       hash equals r13's)
+
+With the shift mode exception of 5548afe, ``signoff run --only slack`` on r13's layout
+reads shift hold -4.5 ps at FF at 4 endpoints (worst from ``pair_plate_ready``), and
+met at SS and TT; functional slack is unchanged. ``signoff run --early`` on the placed
+database passes its constraint checks with the new file.
