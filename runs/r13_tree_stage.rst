@@ -198,3 +198,15 @@ With the shift mode exception of 5548afe, ``signoff run --only slack`` on r13's 
 reads shift hold -4.5 ps at FF at 4 endpoints (worst from ``pair_plate_ready``), and
 met at SS and TT; functional slack is unchanged. ``signoff run --early`` on the placed
 database passes its constraint checks with the new file.
+
+Run r14
+-------
+
+r14 is the tree and global route of a298b03 on the same placement (rebuilt by the flow
+because ``flow/scan.tcl`` changed, with an equal database hash). The tree stage added
+61 port buffers after the restitch, split 654 clock nets with 713 drivers as in r13, and
+passed the new port net check. Its slew repair with the test enables free found 84 nets
+(252 buffers), against r13's 54 nets (119 buffers). At global route: no overflow, 2.13 m
+of wire, setup +1.7 ps after repair, and hold -31.3 ps (TNS -0.69 ns, 1,194 endpoints)
+to -15.9 ps (TNS -31.7 ps), 54 minutes for the stage. Its detailed route, sign-off and
+own scripts were not run in this session.

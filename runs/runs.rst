@@ -203,6 +203,16 @@ where their figures come from. r9 was the first run to reach GDS.
      - 0 after 8 router passes; signoff drc passes
      - 161,383 / 174,663
      - 29,713 (final)
+   * - r14, global route
+     - b05c83d (flow a298b03)
+     - global route with the stock repair in its session; kept in the build folder for the detailed route
+     - +1.7 after setup repair (flow log, global-route parasitics)
+     - 0
+     - -15.9 (TNS -31.7 ps) after hold repair from -31.3 (TNS -0.69 ns), RSZ-0064
+     - 0
+     - not run
+     - 161,383 / 174,745
+     - not recorded
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
