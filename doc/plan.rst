@@ -606,11 +606,15 @@ up the leg and along the foot, is reduced to the one buffer on the wire from the
 since in r14's trials a chain of BUFx24 from the pin was slower than two buffers.
 
 Each ``rx_clk_N`` tree is local to its band, with the same budgets of 350 ps insertion
-and 80 ps skew, measured from the pin. Its ``clock_mux`` is held at the pin, and its 33
-capture registers hang on a BUFx16f of their own beside the first tree buffer after the
-mux, so their insertion stays short and the hold fix at the lane inputs costs one or
-two delay cells. The rest of the
-lane, about 170 registers and the buffer's write clock, follows on the same tree.
+and 80 ps skew, measured from the pin. Its ``clock_mux`` is held at the pin. The flow
+groups the lane's registers like those of ``core_clk``, at most 20 within 20 um under a
+BUFx16f, and hangs every leaf on one root BUFx24 at their centroid, so a register is
+three stages from the pin. The 33 capture registers are then moved to a BUFx16f of their
+own beside the root, two stages from the pin, so their insertion stays short and the hold
+fix at the lane inputs costs one or two delay cells. The buffer's write clock is put on
+the nearest leaf. The tree builder's lane trees of runs up to r17 had 16 leaves at the
+tips of an H-tree, and the clock split later buffered some of them once more, which put
+four to six lanes over 80 ps of skew at SS.
 
 Power
 =====

@@ -54,8 +54,8 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# SLVT buffers for the 12 lane trees, which the tree builder builds; cts.tcl builds the
-# core_clk tree itself
+# settings of the stage's tree builder call, which builds nothing, since cts.tcl builds all
+# 13 trees itself before it
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
 	-buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1

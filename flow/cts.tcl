@@ -212,10 +212,38 @@ if {![info exists ::moorea_sram_clocks]} {
     $trunk setPlacementStatus PLACED
     global_connect
     puts "cts: core_clk tree of [llength $leaves] leaf buffers and [expr {$level - 1}] levels, root at ([expr {$root_x / 1000.0}], [expr {$root_y / 1000.0}])"
+
+    # lane trees
+    # the tree builder gave each lane a root and 16 leaves at the tips of an H-tree, and
+    # the leaves that the clock split buffered once more arrived 25 to 35 ps after the
+    # others (run r16, 80.5 to 96.2 ps of skew in six lanes), so each lane is grouped
+    # like core_clk, with every leaf under one root BUFx24, since a level between them
+    # put the registers two stages behind the capture registers' buffer
+    foreach mux [lrange $muxes 1 end] lane {0 1 2 3 4 5 6 7 8 9 10 11} {
+        set lane_net [[$mux findITerm Y] getNet]
+        set free {}
+        set nodes {}
+        foreach iterm [$lane_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            if {[string match ICG* [$master getName]]} {
+                lappend nodes $iterm
+            } else {
+                lappend free $iterm
+            }
+        }
+        set leaves [moorea_split $free 20 [moorea_dbu 20]]
+        lappend nodes {*}[moorea_drive_groups $leaves $leaf_master lane_clock_${lane}_leaf]
+        set lane_root [lindex [moorea_drive_groups [list $nodes] $node_master lane_clock_${lane}_root] 0]
+        $lane_root connect $lane_net
+        puts "cts: rx_clk_$lane tree of [llength $nodes] leaf buffers and gates under one root"
+    }
+    global_connect
     detailed_placement
 
-    # the tree builder builds the 12 lane trees from their root nets only, so that no gated
-    # net gets buffers of its own
+    # the stage still calls the tree builder, which is given only the lane root nets; each
+    # now drives one buffer, so the builder skips them all (CTS-0041) and adds nothing
     set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join [lrange $::moorea_clock_roots 1 end]]]]
 
     # SRAM clock pins stay off the tree builder's macro tree and are hung on the register tree afterwards
