@@ -2,8 +2,8 @@ source $::env(MOOREA_FLOW)/setup.tcl
 
 # the flow sources this file before the tree builder and again after it
 if {![info exists ::moorea_sram_clocks]} {
-    # the clock nets above the leaves are estimated on M5, a little more resistive than the
-    # M6 and M7 that they route on, since the platform's clock wire estimate is far more resistive
+    # the clock nets above the leaves are estimated on M5, since the platform's clock wire
+    # estimate is far more resistive
     set_wire_rc -clock -layer M5
 
     # each clock mux stands at its clock pin and takes the pin directly, since placement

@@ -1,8 +1,8 @@
-# signals on M2 to M7, and the clock nets above the leaves on M6 and M7
-# in run r16 the core_clk level nets over the plate banks took M4 and M5 and cost 127 to
-# 140 ps a stage against about 60 ps estimated; on M6 and M7 the tree's global-route
-# spread fell from 132 to 101 ps on the same tree
-set_routing_layers -signal M2-M7 -clock M6-M7
+# signals and clocks on M2 to M7
+# run r17 held the clock nets above the leaves to M6 and M7, and the routed core_clk tree
+# spread to 145.6 ps at SS against r16's 112.6 ps, because the other branches sped up while
+# the level net over the east end of the foot still took about 100 ps a stage
+set_routing_layers -signal M2-M7
 
 # capacity held back per layer
 # set here rather than at the floorplan because the placer reads them too and would inflate cells
