@@ -599,7 +599,9 @@ H-tree, so the skew limit is met there and the insertion limit is still missed b
 75 ps; the top level, with two groups of its nine nodes, costs a stage. Routed in run
 r16, the same tree reached 351.1 to 463.7 ps at SS (112.6 ps of skew), because the level
 nets over the plate banks, up to 160 um long, ran on the lower layers and one stage there
-took 140 ps against 62 ps estimated. The tree's nets are named apart from their buffers
+took 140 ps against 62 ps estimated. Run r17 held the tree's nets above the leaves to M6
+and M7 at global route. That stage fell to about 100 ps, but the other branches sped up
+more and the routed spread grew to 145.6 ps, so the clock nets are routed on M2 to M7. The tree's nets are named apart from their buffers
 (``core_clock_leaf_net_N`` under ``core_clock_leaf_N``), since a Verilog netlist cannot
 hold a cell and a wire of one name. The placed trunk that the first plan drew, with branches
 up the leg and along the foot, is reduced to the one buffer on the wire from the pin,

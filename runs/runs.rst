@@ -278,6 +278,38 @@ where their figures come from. r9 was the first run to reach GDS.
      - not rerun
      - 161,383 / 173,911 standard cells
      - 29,721 (final)
+   * - r17, global route
+     - b05c83d (flow 75ee997)
+     - global route with the upper clock nets on M6 and M7, the stock repair and the
+       second slew repair in its session
+     - +10.0 after the second slew repair (flow log, global-route parasitics)
+     - 0
+     - -2.0
+     - 0
+     - not run
+     - 161,383 / not counted
+     - not recorded
+   * - r17, final
+     - b05c83d (flow 75ee997)
+     - GDS and full sign-off (``SIGNOFF OPEN``: slack, clocks, electrical; 25 passed)
+     - -44.6 (signoff, SS, extracted), 66 endpoints
+     - -546.5
+     - -1.8 (FF), 2 endpoints
+     - 0
+     - 0 after 8 router passes; signoff drc passes
+     - 161,383 / 174,599 standard cells
+     - 29,796 (final)
+   * - r17 trials, lane trees
+     - b05c83d (r16's placement, flow of the trials in ``r17_signoff.rst``)
+     - the flow's tree stage with the tree builder's clusters of 12 within 20 um, and
+       twice with the tree stage's own lane grouping (0fdd22f is the second)
+     - -23.7, -23.7 and +10.1 after the stage's repair (flow log, placement parasitics)
+     - not read
+     - +15.0 (the stage's hold margin)
+     - not run
+     - not run
+     - 161,383 / not counted
+     - not recorded
    * - r16 trials, tree at global route
      - b05c83d (trial 6's tree database, flow of the trials in ``r16_signoff.rst``)
      - global route of the tree stage's database in a session of its own, no repair;
@@ -304,11 +336,11 @@ SDC. The records are ``r1_trial_placement.rst``, ``r2_reserved_slots.rst``,
 route), ``r11_clock_spread.rst`` (clock gate clones bounded by spread),
 ``r13_tree_stage.rst`` (clock nets split in the tree stage, and the second full sign-off),
 ``r14_signoff.rst`` (the third full sign-off, the slew left by hold repair, and seven
-clock tree trials) and ``r16_signoff.rst`` (the project's own core_clk tree through
-sign-off, the netlist name fault, and the tree at global route). ``runs/signoff.csv``
-holds the figures of r16's sign-off run, written by ``signoff run --record`` in ``make
-signoff``; its slack figures lack the parasitics of the 1,676 core_clk tree nets, and it
-has no power figure, since power stopped on the netlist. From the tree rows on, timing is
+clock tree trials), ``r16_signoff.rst`` (the project's own core_clk tree through
+sign-off, the netlist name fault, and the tree at global route) and ``r17_signoff.rst``
+(the upper clock nets on M6 and M7 through sign-off, and the lane tree trials).
+``runs/signoff.csv`` holds the figures of r17's sign-off run, written by ``signoff run
+--record`` in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
 RTL freeze
