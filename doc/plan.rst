@@ -601,7 +601,13 @@ r16, the same tree reached 351.1 to 463.7 ps at SS (112.6 ps of skew), because t
 nets over the plate banks, up to 160 um long, ran on the lower layers and one stage there
 took 140 ps against 62 ps estimated. Run r17 held the tree's nets above the leaves to M6
 and M7 at global route. That stage fell to about 100 ps, but the other branches sped up
-more and the routed spread grew to 145.6 ps, so the clock nets are routed on M2 to M7. The tree's nets are named apart from their buffers
+more and the routed spread grew to 145.6 ps, so the clock nets are routed on M2 to M7.
+Routed so in run r18, the tree reached 350.2 to 454.7 ps at SS (104.5 ps of skew), and
+both limits are still missed. An H-tree drawn on the outline above the leaf buffers and
+clock gate clones, tried on r16's placement, was balanced at placement (68.1 ps of
+spread) but reached 134.9 to 174.0 ps of spread at global route, because its routed nets
+are not symmetric and the tiles over the banks carry far fewer registers than those
+above them, so it is not used. The tree's nets are named apart from their buffers
 (``core_clock_leaf_net_N`` under ``core_clock_leaf_N``), since a Verilog netlist cannot
 hold a cell and a wire of one name. The placed trunk that the first plan drew, with branches
 up the leg and along the foot, is reduced to the one buffer on the wire from the pin,
@@ -616,7 +622,8 @@ own beside the root, two stages from the pin, so their insertion stays short and
 fix at the lane inputs costs one or two delay cells. The buffer's write clock is put on
 the nearest leaf. The tree builder's lane trees of runs up to r17 had 16 leaves at the
 tips of an H-tree, and the clock split later buffered some of them once more, which put
-four to six lanes over 80 ps of skew at SS.
+four to six lanes over 80 ps of skew at SS. Routed in run r18, every lane meets the
+limits, at most 146.1 ps of insertion and 73.3 ps of skew at SS.
 
 Power
 =====

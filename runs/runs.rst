@@ -310,6 +310,40 @@ where their figures come from. r9 was the first run to reach GDS.
      - not run
      - 161,383 / not counted
      - not recorded
+   * - r18, global route
+     - b05c83d (flow da9a894)
+     - global route with the clock nets on M2 to M7 and the tree stage's lane trees, the
+       stock repair and the second slew repair in its session
+     - +10.0 after the second slew repair (flow log, global-route parasitics)
+     - 0
+     - +11.6
+     - 0
+     - not run
+     - 161,383 / not counted
+     - not recorded
+   * - r18, final
+     - b05c83d (flow da9a894)
+     - GDS and full sign-off (``SIGNOFF FAIL``: clocks on its pending row alone; open:
+       slack, electrical; 25 passed)
+     - -46.2 (signoff, SS, extracted), 78 endpoints
+     - -653.4
+     - +3.2 (FF)
+     - 0
+     - 0 after 6 router passes; signoff drc passes
+     - 161,383 / 173,349 standard cells
+     - 29,616 (final)
+   * - r18 trials, H-tree
+     - b05c83d (r16's placement, working copy of da9a894 described in
+       ``r18_signoff.rst``)
+     - the flow's tree stage with an H-tree for core_clk, twice, then a global route of
+       each in a session of its own, no repair
+     - +10.5 and +10.0 after the stage's repair (flow log, placement parasitics)
+     - not read
+     - +15.0 (the stage's hold margin)
+     - 0
+     - not run
+     - 161,383 / not counted
+     - not recorded
    * - r16 trials, tree at global route
      - b05c83d (trial 6's tree database, flow of the trials in ``r16_signoff.rst``)
      - global route of the tree stage's database in a session of its own, no repair;
@@ -338,8 +372,9 @@ route), ``r11_clock_spread.rst`` (clock gate clones bounded by spread),
 ``r14_signoff.rst`` (the third full sign-off, the slew left by hold repair, and seven
 clock tree trials), ``r16_signoff.rst`` (the project's own core_clk tree through
 sign-off, the netlist name fault, and the tree at global route) and ``r17_signoff.rst``
-(the upper clock nets on M6 and M7 through sign-off, and the lane tree trials).
-``runs/signoff.csv`` holds the figures of r17's sign-off run, written by ``signoff run
+(the upper clock nets on M6 and M7 through sign-off, and the lane tree trials) and
+``r18_signoff.rst`` (the tree stage's lane trees through sign-off, and the H-tree trials).
+``runs/signoff.csv`` holds the figures of r18's sign-off run, written by ``signoff run
 --record`` in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
