@@ -140,9 +140,11 @@ proc moorea_buffer_ports {} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^(core|rx|scan)_clk} [$bterm getName]]} continue
         set iterms [$net getITerms]
         if {[llength $iterms] == 0} continue
+        # a hold cell that a later repair put on the port net buffers it as well, and in
+        # run r18's route the ECO otherwise tried to make a second port_net of one name
         set buffered 1
         foreach iterm $iterms {
-            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
                 set buffered 0
             }
         }
@@ -150,9 +152,14 @@ proc moorea_buffer_ports {} {
         # the port keeps its net, whose name is the port's, and the logic moves to a new
         # net; a net named after an output port but cut from it is written to the netlist
         # as the port bit itself, which in run r13 joined a register's output to scan_out[15]
-        set name [$bterm getName]
-        set buffer [odb::dbInst_create $block $port_buffer port_buffer_[regsub -all {[][]} $name _]]
-        set logic_net [odb::dbNet_create $block port_net_[regsub -all {[][]} $name _]]
+        set name [regsub -all {[][]} [$bterm getName] _]
+        set suffix ""
+        set index 0
+        while {[$block findInst port_buffer_$name$suffix] ne "NULL" || [$block findNet port_net_$name$suffix] ne "NULL"} {
+            set suffix _[incr index]
+        }
+        set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name$suffix]
+        set logic_net [odb::dbNet_create $block port_net_$name$suffix]
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $logic_net

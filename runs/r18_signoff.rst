@@ -164,6 +164,50 @@ left 80.4 ps of spread; a BUFx12f reaches a light load about 10 to 17 ps sooner 
 BUFx24. The H-tree is therefore not taken. Balancing the tree on routed parasitics was
 begun and not finished, so it is not judged.
 
+The ECO stage's repair on r18's route
+-------------------------------------
+
+After the run, the first half of ``flow/eco.tcl`` (extraction, then the repairs, without
+the new route) was run by hand on a copy of r18's detailed route at 8 threads. It stopped
+in ``moorea_buffer_ports``::
+
+    [ERROR ODB-0440] Attempt to connect iterm hold41073/A to a null net
+
+A hold cell that the global route's repair had put on a port net did not count as that
+port's buffer, so the stage tried to make a second ``port_net`` of one name.
+``flow/repair.tcl`` now counts HB cells as port buffers, and it gives a new port buffer
+a free name where its name is taken (not needed in this session, which added no port
+buffer). With that change the same repair ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (own session, r18's route, extracted parasitics)
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - start
+     - -46.2
+     - -653.4
+     - +3.2
+   * - after design repair
+     - -46.2
+     - -685.3
+     - -2.3
+   * - after setup repair
+     - +10.1
+     - 0
+     - -2.3
+   * - after hold repair
+     - +10.1
+     - 0
+     - +15.0
+
+The start figures equal the sign-off run's. The seven clock gate SE pins of the port 5
+FIFO kept 320.0 to 321.6 ps of slew at FF after the design repair. The new global and
+detailed route of the ECO was not run, so these figures hold only for the repaired nets
+timed on their old wires.
+
 Remaining
 ---------
 
@@ -172,4 +216,5 @@ setup miss is the core_clk spread between the level nets over the east end of th
 and the core_clk tree misses both its limits (454.7 ps and 104.5 ps at SS). Three
 designs of the core_clk tree have now missed them: the tree builder's H-tree (r14), the
 tree stage's grouped tree (r16 to r18) and the H-tree trials above. The best routed
-figures are r18's.
+figures are r18's. The ECO stage (``make eco_only``) is still run by hand and is not part
+of ``make signoff``.

@@ -357,6 +357,17 @@ where their figures come from. r9 was the first run to reach GDS.
      - not run
      - 161,383 / not counted
      - not recorded
+   * - r18, ECO repair
+     - b05c83d (r18's route, the ECO stage's script with the port buffer fix)
+     - the ECO stage's extraction and repair in a session of its own, no new route
+     - -46.2 at the start, +10.1 after the setup repair (extracted parasitics on the old
+       wires)
+     - -653.4, then 0
+     - +3.2, then +15.0 after the hold repair
+     - not run
+     - not run
+     - 161,383 / not counted
+     - not recorded
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
