@@ -761,12 +761,17 @@ of 20% and the test enables free, then setup and hold, then slew again. In run r
 delay cell left on a long wire cost 185 ps of setup after the detailed route. Both
 repairs after the tree may use the HB delay cells for hold.
 
-What remains after detailed routing is repaired by hand on the routed database
-(``make eco_only``), against parasitics extracted from the wires, with the same steps:
-clock nets over 60 ps split, port buffers, Gray chain buffers removed, slew and
-capacitance repaired with ``scan_enable`` and ``scan_mode`` free so that their nets
-count, then setup with a margin of 10 ps and hold with 15 ps. Only new, moved and
-resized cells are legalized.
+What remains after detailed routing is repaired by the ECO stage on the routed
+database (``make eco``, part of ``make signoff``), against parasitics extracted from
+the wires, with the same steps: clock nets over 60 ps split, port buffers, Gray chain
+buffers removed, slew and capacitance repaired with ``scan_enable`` and ``scan_mode``
+free so that their nets count, then setup with a margin of 10 ps and hold with 15 ps.
+Between the slew and the setup repair, a signal net with more than 24 loads and a load
+slew over 300 ps is split into groups of at most 24 loads within 20 um, each with a
+BUFx12f of its own: the slew repair does not limit fanout, and on run r18's route it
+left the ``scan_enable`` branch to the clock gates of the port 5 FIFO, 76 loads on one
+BUFx24 over 45 by 41 um, at 321.6 ps at FF. Only new, moved and resized cells are
+legalized.
 
 The ECO then removes every signal wire and routes the design again from a new global
 route, with the detailed route in a process of its own so that it does not share memory

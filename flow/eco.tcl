@@ -27,6 +27,9 @@ moorea_split_clock_nets $::env(MOOREA_REPAIR_CLOCK_SLEW) _eco
 moorea_buffer_ports
 moorea_remove_gray_buffers
 moorea_repair_design
+unset_case_analysis [get_ports scan_enable]
+moorea_split_wide_nets 300 _wide
+set_case_analysis 0 [get_ports scan_enable]
 moorea_repair_timing
 moorea_legalize $start_places
 moorea_check_port_nets

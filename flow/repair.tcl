@@ -220,6 +220,56 @@ proc moorea_remove_gray_buffers {} {
     puts "repair: [llength $chain_buffers] buffers removed from gray pointer bits"
 }
 
+# signal nets whose loads spread too far for one driver
+# repair_design left 7 clock gate SE pins of the port 5 FIFO over 320 ps at FF on run
+# r18's route: scan_enable reaches them through a chain of buffers that ends on one
+# BUFx24 with 76 loads over 45 by 41 um, and nothing limits fanout; a net with more than
+# 24 loads and a load slew over the limit is split by halving across its longer side
+# until a group has at most 24 loads within 20 um, and each group gets a buffer of its own
+# on the net
+proc moorea_split_wide_nets {slew_limit tag} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    set wide_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""}
+        }] ""]
+        if {[llength $loads] <= 24 || [moorea_driver $net] eq ""} continue
+        set worst 0
+        foreach load $loads {
+            set slew [get_property [get_pins [$load getName]] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst > $slew_limit} {
+            lappend wide_nets [list $net $loads]
+        }
+    }
+    set new_buffers 0
+    foreach entry $wide_nets {
+        lassign $entry net loads
+        set groups [moorea_split_loads $loads 24 [moorea_dbu 20]]
+        foreach group $groups {
+            set buffer [odb::dbInst_create $block $buffer_master wide_buffer$tag$new_buffers]
+            set group_net [odb::dbNet_create $block wide_net$tag$new_buffers]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $group_net
+            foreach load $group {
+                $load disconnect
+                $load connect $group_net
+            }
+            $buffer setLocation {*}[moorea_centroid $group]
+            $buffer setPlacementStatus PLACED
+            incr new_buffers
+        }
+    }
+    global_connect
+    puts "repair: [llength $wide_nets] signal nets with loads over $slew_limit ps split, $new_buffers buffers added"
+}
+
 # slew and capacitance, with the test enables free so that their nets are seen
 proc moorea_repair_design {} {
     unset_case_analysis [get_ports scan_enable]
