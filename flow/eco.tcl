@@ -26,11 +26,32 @@ moorea_repair_report start
 moorea_split_clock_nets $::env(MOOREA_REPAIR_CLOCK_SLEW) _eco
 moorea_buffer_ports
 moorea_remove_gray_buffers
+
+# a new net has no parasitics here and is timed from its pins alone, so the slew repair
+# sized the repeaters of long wires for no wire at all: in run r19 it put HB1xp67 delay
+# cells on the write buffer's long data wires, which after the new route drove 29 to 34
+# fF at 676 to 793 ps of slew and left setup at -283.4 ps; the HB cells therefore serve
+# the hold repair alone
+set hold_cells [get_lib_cells */HB*]
+set_dont_use $hold_cells
 moorea_repair_design
 unset_case_analysis [get_ports scan_enable]
 moorea_split_wide_nets 300 _wide
 set_case_analysis 0 [get_ports scan_enable]
-moorea_repair_timing
+repair_timing -setup -setup_margin $::env(MOOREA_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+moorea_repair_report "after setup repair"
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+moorea_repair_report "after hold repair"
+moorea_legalize $start_places
+
+# every new and changed driver is then checked with placement estimates of all nets,
+# which give its new wires a load, and repaired for slew and capacitance once more
+estimate_parasitics -placement
+moorea_repair_report "placement parasitics of every net"
+set_dont_use $hold_cells
+moorea_repair_design
+unset_dont_use $hold_cells
 moorea_legalize $start_places
 moorea_check_port_nets
 moorea_check_names

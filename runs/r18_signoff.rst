@@ -206,7 +206,23 @@ buffer). With that change the same repair ran through:
 The start figures equal the sign-off run's. The seven clock gate SE pins of the port 5
 FIFO kept 320.0 to 321.6 ps of slew at FF after the design repair. The new global and
 detailed route of the ECO was not run, so these figures hold only for the repaired nets
-timed on their old wires.
+timed on their old wires. The session's closing report, with placement parasitics on the
+changed nets, read -82.6 ps (TNS -2,674 ps), hold -22.6 ps and up to 505.8 ps of slew at
+write buffer D pins behind new ``wire`` repeaters of the slew repair; this record did not
+state it when it was written, and run r19 (``r19_signoff.rst``) found its cause.
+
+Signal nets split on r18's route
+--------------------------------
+
+The SE pins above are on the ``scan_enable`` net, which the placement's slew repair had
+built as a chain of 20 buffers from the south pin, ending on one BUFx24 with 76 clock
+gate SE pins of the port 5 FIFO over 45 by 41 um; nothing limits fanout. A split of
+signal nets with more than 24 loads and a load slew over 300 ps into groups of at most
+24 loads within 20 um, each with a BUFx12f, was then run by hand on the same copy of
+r18's route at 4 threads, after the extraction and without the other repairs
+(``build/ecox/eco_wide.tcl``, not committed). It split 4 nets with 35 buffers, and no SE
+pin stayed over 320 ps at SS or FF; the new nets were timed from their pins alone, with
+no wires. The split is part of the ECO stage from 22daafb on.
 
 Remaining
 ---------
@@ -216,5 +232,5 @@ setup miss is the core_clk spread between the level nets over the east end of th
 and the core_clk tree misses both its limits (454.7 ps and 104.5 ps at SS). Three
 designs of the core_clk tree have now missed them: the tree builder's H-tree (r14), the
 tree stage's grouped tree (r16 to r18) and the H-tree trials above. The best routed
-figures are r18's. The ECO stage (``make eco_only``) is still run by hand and is not part
-of ``make signoff``.
+figures are r18's. The ECO stage (``make eco_only``) was still run by hand and was not part
+of ``make signoff`` in this run; it is a stage of ``make signoff`` from 22daafb on.
