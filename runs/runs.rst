@@ -361,9 +361,43 @@ where their figures come from. r9 was the first run to reach GDS.
      - b05c83d (r18's route, the ECO stage's script with the port buffer fix)
      - the ECO stage's extraction and repair in a session of its own, no new route
      - -46.2 at the start, +10.1 after the setup repair (extracted parasitics on the old
-       wires)
+       wires); -82.6 at the session's end with placement parasitics on the changed nets
      - -653.4, then 0
      - +3.2, then +15.0 after the hold repair
+     - not run
+     - not run
+     - 161,383 / not counted
+     - not recorded
+   * - r19, global route
+     - b05c83d (flow 22daafb)
+     - the tree stage and global route again (repair.tcl changed), the stock repair and
+       the second slew repair in its session
+     - -9.3 after the second slew repair (flow log, global-route parasitics)
+     - not read
+     - -1.3
+     - 0
+     - not run
+     - 161,383 / not counted
+     - not recorded
+   * - r19, final
+     - b05c83d (flow 22daafb)
+     - first detailed route, the ECO stage (repair on extracted parasitics, new global
+       and detailed route), GDS and full sign-off (sign-off run unfinished at this record; slack and electrical open)
+     - -283.4 (signoff, SS, extracted), 173 endpoints, behind HB1xp67 repeaters that the
+       ECO's slew repair put on long wires
+     - -5,362
+     - -17.6 (FF, shift), 4 endpoints
+     - 0 (both global routes)
+     - 0 after 9 and 6 router passes; signoff drc passes
+     - 161,383 / 176,378 standard cells
+     - not recorded
+   * - r19 trial, ECO without HB repeaters
+     - b05c83d (r19's first route, flow/eco.tcl of 20737ca up to the new route)
+     - the ECO stage's extraction and repair in a session of its own, no new route
+     - -26.1 at the start, -26.1 after the slew repair, +10.0 after the setup repair,
+       0.0 after the hold repair (extracted parasitics on the old wires)
+     - -833.4, then 0
+     - -5.0, then +2.4 after the hold repair
      - not run
      - not run
      - 161,383 / not counted
@@ -384,8 +418,9 @@ route), ``r11_clock_spread.rst`` (clock gate clones bounded by spread),
 clock tree trials), ``r16_signoff.rst`` (the project's own core_clk tree through
 sign-off, the netlist name fault, and the tree at global route) and ``r17_signoff.rst``
 (the upper clock nets on M6 and M7 through sign-off, and the lane tree trials) and
-``r18_signoff.rst`` (the tree stage's lane trees through sign-off, and the H-tree trials).
-``runs/signoff.csv`` holds the figures of r18's sign-off run, written by ``signoff run
+``r18_signoff.rst`` (the tree stage's lane trees through sign-off, and the H-tree trials)
+and ``r19_signoff.rst`` (the ECO stage inside ``make signoff``, and the repeater fault
+it found). ``runs/signoff.csv`` holds the figures of r18's sign-off run, written by ``signoff run
 --record`` in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
