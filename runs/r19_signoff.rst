@@ -90,9 +90,10 @@ reported::
      - 2 pins over 23.04 fF, the HB1xp67 repeaters ``wire48849`` (34.0 fF) and
        ``wire48847`` (29.2 fF)
 
-``scan_enable`` reaches the clock gates of the FIFOs and the register file through a
-chain of about 20 buffers that the placement's slew repair built from the south pin (read
-on r18's database, ``r18_signoff.rst``); the ECO's split of wide nets acted on two nets
+``scan_enable`` reaches its 40,564 SE pins (37,949 scan flops and 2,615 clock gates)
+through 1,817 buffers in a tree up to 61 buffers deep, which the slew repairs built from
+the south pin (read on r19's first route with a script of the session that walks the net
+from the port through every BUF and HB cell); the ECO's split of wide nets acted on two nets
 in this run, and after the new route the SE pins of the port 0, 4 and 5 FIFOs and of the
 register file's active-cell gates are over the limit again. A distribution of
 ``scan_enable`` built as a tree, or a fanout limit from the placement on, is not yet in
