@@ -766,6 +766,17 @@ database (``make eco``, part of ``make signoff``), against parasitics extracted 
 the wires, with the same steps: clock nets over 60 ps split, port buffers, Gray chain
 buffers removed, slew and capacitance repaired with ``scan_enable`` and ``scan_mode``
 free so that their nets count, then setup with a margin of 10 ps and hold with 15 ps.
+Before the repairs, ``scan_enable`` is built again as a tree: it is constant in both
+modes, so only its slew counts, and the slew repairs of the earlier stages grow it from
+the port buffer into 1,817 buffers up to 61 deep (run r19). Every buffer under the port
+buffer goes; the 40,564 SE pins are grouped by halving into groups of at most 24 within
+20 um under a BUFx12f each, and those buffers by eight within 60, 150 and 400 um under
+BUFx24 cells up to one root. The HB delay cells are barred from the slew and setup
+repairs and serve the hold repair alone, since a net that the repair creates has no
+extracted parasitics and is timed from its pins alone: in run r19 the slew repair put
+HB1xp67 cells on long wires, which after the new route drove 34 fF at 793 ps of slew.
+After the hold repair every net is estimated from placement and slew and capacitance are
+repaired once more, so that each new driver sees a load.
 Between the slew and the setup repair, a signal net with more than 24 loads and a load
 slew over 300 ps is split into groups of at most 24 loads within 20 um, each with a
 BUFx12f of its own: the slew repair does not limit fanout, and on run r18's route it

@@ -20,12 +20,94 @@ set ::clock_tree_built 1
 read_sdc $::env(MOOREA_SDC)
 set_propagated_clock [all_clocks]
 
+# scan_enable as a tree
+# the slew repairs of the earlier stages grow scan_enable from the port buffer into
+# 1,817 buffers up to 61 deep (r19's first route), and in run r19 81 clock gate SE pins
+# at SS and 111 at FF stayed over 320 ps; the net is constant in both modes, so only
+# its slew matters: every BUF and HB cell under the port buffer goes, the SE pins are
+# grouped by halving until a group has at most 24 pins within 20 um, each group gets a
+# BUFx12f, and the buffers are grouped again by eight within 60, 150 and then 400 um under
+# BUFx24 cells up to one root that the port buffer drives
+proc moorea_scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set port_buffer [$block findInst port_buffer_scan_enable]
+    if {$port_buffer eq "NULL"} {
+        utl::error FLW 944 "scan_enable has no port buffer"
+    }
+    set root_net [[$port_buffer findITerm Y] getNet]
+    set tree_buffers {}
+    set tree_nets {}
+    set sinks {}
+    set frontier [list $root_net]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend tree_buffers $inst
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend tree_nets $output
+                    lappend frontier $output
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    foreach inst $tree_buffers {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $tree_nets {
+        odb::dbNet_destroy $net
+    }
+    set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    set node_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+    set level 1
+    set nodes $sinks
+    set new_buffers 0
+    foreach {limit span master} [list 24 20 $leaf_master 8 60 $node_master 8 150 $node_master \
+            8 400 $node_master 8 400 $node_master 8 400 $node_master] {
+        if {$level > 1 && [llength $nodes] == 1} break
+        set groups [moorea_split_loads $nodes $limit [moorea_dbu $span]]
+        set next {}
+        set index 0
+        foreach group $groups {
+            set buffer [odb::dbInst_create $block $master scan_enable_tree_${level}_$index]
+            set group_net [odb::dbNet_create $block scan_enable_net_${level}_$index]
+            [$buffer findITerm Y] connect $group_net
+            foreach load $group {
+                $load connect $group_net
+            }
+            $buffer setLocation {*}[moorea_centroid $group]
+            $buffer setPlacementStatus PLACED
+            lappend next [$buffer findITerm A]
+            incr new_buffers
+            incr index
+        }
+        set nodes $next
+        incr level
+    }
+    if {[llength $nodes] != 1} {
+        utl::error FLW 945 "scan_enable tree ends in [llength $nodes] roots"
+    }
+    [lindex $nodes 0] connect $root_net
+    global_connect
+    puts "repair: scan_enable tree of [llength $sinks] pins, [llength $tree_buffers] buffers removed, $new_buffers added in [expr {$level - 1}] levels"
+}
+
 set start_places [moorea_start_places]
 source $::env(MOOREA_FLOW)/repair.tcl
 moorea_repair_report start
 moorea_split_clock_nets $::env(MOOREA_REPAIR_CLOCK_SLEW) _eco
 moorea_buffer_ports
 moorea_remove_gray_buffers
+moorea_scan_enable_tree
 
 # a new net has no parasitics here and is timed from its pins alone, so the slew repair
 # sized the repeaters of long wires for no wire at all: in run r19 it put HB1xp67 delay

@@ -56,15 +56,16 @@ diverged was not looked into.
 Sign-off
 --------
 
-``signoff run`` in both modes and all corners (14 cores, ``--record``) had not finished
-when this record was written: after 76 minutes it was still in its timing audit at SS,
-and the power, IR drop, clocks, constraint and goal checks had not reported. What it had
-reported::
+``signoff run`` in both modes and all corners (14 cores, ``--record``) ended after 2 h
+19 min (its timing audits took about 20 minutes each with this many violations)::
 
-    PASS lock, size, structure, design, bench, coverage, equiv, mutants, rtl, grid,
-         placement, gatesim, lvs, drc, crossings, parasitics, corners
-    OPEN electrical   1 of 13 items passed
-    OPEN slack        36 of 42 items passed
+    SIGNOFF FAIL moorea_imp (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks check fails on one register clock pin over 60 ps of slew at TT (65.6 ps at
+``u_import_crossbar.u_write_buffer.g_entry[20].data[48]``), in both modes, after the
+ECO's new route of the clock nets; it has no pending row, since r18 passed it, and one is
+added with this record. The core_clk port register skew passes (35.1 ps at SS against
+44.4 ps). Power (127.8 mW) and IR drop (1.78%, 12.5 mV) pass.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +96,7 @@ through 1,817 buffers in a tree up to 61 buffers deep, which the slew repairs bu
 the south pin (read on r19's first route with a script of the session that walks the net
 from the port through every BUF and HB cell); the ECO's split of wide nets acted on two nets
 in this run, and after the new route the SE pins of the port 0, 4 and 5 FIFOs and of the
-register file's active-cell gates are over the limit again. A distribution of
-``scan_enable`` built as a tree, or a fanout limit from the placement on, is not yet in
-the flow.
+register file's active-cell gates are over the limit again. After this record the ECO stage rebuilds ``scan_enable`` as a tree (below).
 
 What went wrong in the ECO
 --------------------------
@@ -186,3 +185,18 @@ report fails on core_clk alone:
 
 The ECO route routed the clock nets again with everything else, and core_clk spread
 13 ps more than on r18's single route.
+
+A tree for scan_enable
+----------------------
+
+The ECO stage then got a tree for ``scan_enable``: every BUF and HB cell under the port
+buffer is removed, the SE pins are grouped by halving into groups of at most 24 within
+20 um, each under a BUFx12f at its centroid, and those buffers by eight within 60, 150
+and 400 um under BUFx24 cells up to one root on the port buffer. The repair half of the
+ECO with this tree was run by hand on a copy of r19's first route at 8 threads: the tree
+took 40,564 pins, removed 1,816 buffers and added 2,535 in five levels; the setup and
+hold figures after each repair were those of the trial above (-26.1, +10.0 and 0.0 ps of
+setup; +2.4 ps of hold), and with placement estimates of every net the only slew
+violations were the six level-four buffer inputs on the root's net (343.1 to 454.6 ps),
+which the last slew repair buffered (2 buffers); nothing stayed over the limit. The new
+route was not run.

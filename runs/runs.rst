@@ -382,7 +382,7 @@ where their figures come from. r9 was the first run to reach GDS.
    * - r19, final
      - b05c83d (flow 22daafb)
      - first detailed route, the ECO stage (repair on extracted parasitics, new global
-       and detailed route), GDS and full sign-off (sign-off run unfinished at this record; slack and electrical open)
+       and detailed route), GDS and full sign-off (``SIGNOFF FAIL``: clocks (one clock pin at 65.6 ps at TT); open: slack, electrical; 25 passed)
      - -283.4 (signoff, SS, extracted), 173 endpoints, behind HB1xp67 repeaters that the
        ECO's slew repair put on long wires
      - -5,362
@@ -390,7 +390,7 @@ where their figures come from. r9 was the first run to reach GDS.
      - 0 (both global routes)
      - 0 after 9 and 6 router passes; signoff drc passes
      - 161,383 / 176,378 standard cells
-     - not recorded
+     - 29,929 (final)
    * - r19 trial, ECO without HB repeaters
      - b05c83d (r19's first route, flow/eco.tcl of 20737ca up to the new route)
      - the ECO stage's extraction and repair in a session of its own, no new route
@@ -420,7 +420,7 @@ sign-off, the netlist name fault, and the tree at global route) and ``r17_signof
 (the upper clock nets on M6 and M7 through sign-off, and the lane tree trials) and
 ``r18_signoff.rst`` (the tree stage's lane trees through sign-off, and the H-tree trials)
 and ``r19_signoff.rst`` (the ECO stage inside ``make signoff``, and the repeater fault
-it found). ``runs/signoff.csv`` holds the figures of r18's sign-off run, written by ``signoff run
+it found). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
 --record`` in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
