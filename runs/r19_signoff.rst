@@ -46,6 +46,10 @@ Flow
      - global route of all 178,004 signal nets, no overflow, 2.112 m; detailed route
        45 min, six passes (61,875 to 0 violations), 1.732 m, 2,174,383 vias, 27.0 GB
 
+The ``make signoff`` took the tree stage 24 min, the global route 95 min, the first
+detailed route 47 min, the ECO 80 min (35 for its repair and global route, 45 for its
+detailed route), finish and the hand-off views 25 min and ``signoff run`` 139 min.
+
 The global route stage read differently from r18's from its stock repair on, although the
 tree stage's result was the same size (2,180 hold cells in both); why its repair
 diverged was not looked into.
