@@ -187,6 +187,9 @@ report fails on core_clk alone:
      - every lane passes, at most 146.3 ps and 72.7 ps of skew (rx_clk_7)
      - every lane passes, at most 99.3 ps and 58.3 ps (rx_clk_7)
 
+``make signoff`` ran the same scripts again after ``signoff run``, with the same
+results, and ended with an error, since the sign-off and the clock report fail.
+
 The ECO route routed the clock nets again with everything else, and core_clk spread
 13 ps more than on r18's single route.
 
