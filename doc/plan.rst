@@ -771,18 +771,36 @@ modes, so only its slew counts, and the slew repairs of the earlier stages grow 
 the port buffer into 1,817 buffers up to 61 deep (run r19). Every buffer under the port
 buffer goes; the 40,564 SE pins are grouped by halving into groups of at most 24 within
 20 um under a BUFx12f each, and those buffers by eight within 60, 150 and 400 um under
-BUFx24 cells up to one root. A net that the repairs create or change has no extracted
-parasitics and is timed from its pins alone, so the HB delay cells are barred from the
-slew and setup repairs and serve the hold repair alone: in run r19 the slew repair put
-HB1xp67 cells on long wires, which after the route drove 34 fF at 793 ps of slew. For
+BUFx24 cells up to one root. One clock gate of the write buffer, ``g_entry[21]``'s
+``u_icg_clone6``, takes its clock from ``core_clock_level1_93`` instead of
+``core_clock_level1_268``: its register ``g_entry[21].data[64]`` is on a port path and
+read 66.6 ps after the port registers' mean arrival at SS in run r20 (limit 44.4 ps),
+because its group under ``core_clock_level2_33`` at (155, 44) um is among the latest of
+the tree (445.9 ps at its level-1 output at SS on r19's first route, against 358.3 ps at
+``core_clock_level1_93`` 31 um west and a level-1 mean of 370.8 ps).
+
+A net that the repairs create or change has no extracted parasitics, so each such net
+carries a wire load of 0.30 fF per um of its pin spread, renewed after every repair;
+over r20's final nets the extracted capacitance per um of spread, pins included, has a
+median of 0.19 to 0.28 fF and a 90th percentile of 0.22 to 0.42 fF, by spread and pin
+count. Without it, run r20's hold repair put an HB4xp67 on a 49 um net of the write
+buffer that after the route carried 18.1 fF at 313.9 ps of slew and 309.9 ps of delay,
+and setup missed by 153.7 ps at SS behind it, while buffers that the slew repair put on
+long wires drove 100 um nets at up to 336 ps. The HB delay cells are barred from the
+slew, setup and main hold repairs (in run r19 the slew repair put HB1xp67 cells on long
+wires, which after the route drove 34 fF at 793 ps of slew): a cell that the hold repair
+adds drives a net that has no load until the repair ends, and a buffer drives such a
+wire where an HB cell of 0.67 drive does not. Slew and capacitance are repaired with a
+margin of 20% (256 ps), since a pin under the 288 ps target on the first route reached
+325 ps on r20's new route. The order is slew, setup, hold, setup, hold and slew again. For
 hold, the scan inputs of the core chains take a minimum delay 30 ps lower than in func,
 because the ECO times func alone and in shift these ports count from the mean arrival
 over all 13 trees, which the short lane trees pull lower (run r19 missed hold by 17.6 ps
-at FF in shift from ``scan_in[12]``). After the hold repair every net is estimated from
+at FF in shift from ``scan_in[12]``). After the hold repairs every net is estimated from
 placement, slew and capacitance are repaired once more so that each new driver sees a
-load, and the hold of those scan inputs is repaired on the same estimates with every
-other hold check set aside, because on extracted parasitics a delay cell on their long
-wires cut the wire out of the timing and gained nothing.
+load, and the hold of those scan inputs is repaired on the same estimates, HB cells
+allowed, with every other hold check set aside, because on extracted parasitics a delay
+cell on their long wires cut the wire out of the timing and gained nothing.
 Between the slew and the setup repair, a signal net with more than 24 loads and a load
 slew over 300 ps is split into groups of at most 24 loads within 20 um, each with a
 BUFx12f of its own: the slew repair does not limit fanout, and on run r18's route it

@@ -118,6 +118,36 @@ proc moorea_net_pins {} {
     return $pins
 }
 
+# one clock gate onto an earlier branch of the core_clk tree
+# in run r20 the sign-off read the write buffer register g_entry[21].data[64], which is on
+# a port path, 66.6 ps after the mean clock arrival of the 301 port registers at SS, 65.0
+# at TT and 64.5 at FF, against 44.4 ps; its clock gate u_icg_clone6 hangs under
+# core_clock_level1_268 in the group of core_clock_level2_33 at (155, 44) um, which
+# r19's first route reads at 445.9 ps at SS and 328.2 ps at FF at the buffer output, while
+# core_clock_level1_93, 31 um west, reads 358.3 and 246.1 ps against a mean over the
+# level-1 buffers of 370.8 and 256.9 ps; the gate takes its clock from core_clock_level1_93,
+# and the repairs below time the paths of its four registers with the move
+proc moorea_move_clock_gate {gate_name driver_name} {
+    set block [ord::get_db_block]
+    set gate NULL
+    foreach inst [$block getInsts] {
+        if {[string map {\\ {}} [$inst getName]] eq $gate_name} {
+            set gate $inst
+            break
+        }
+    }
+    set driver [$block findInst $driver_name]
+    if {$gate eq "NULL" || $driver eq "NULL"} {
+        utl::error FLW 948 "clock gate $gate_name or buffer $driver_name not found"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set new_net [[$driver findITerm Y] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $new_net
+    puts "repair: clock gate $gate_name moved from [$old_net getName] to [$new_net getName]"
+}
+
 set start_places [moorea_start_places]
 set start_pins [moorea_net_pins]
 source $::env(MOOREA_FLOW)/repair.tcl
@@ -126,19 +156,69 @@ moorea_split_clock_nets $::env(MOOREA_REPAIR_CLOCK_SLEW) _eco
 moorea_buffer_ports
 moorea_remove_gray_buffers
 moorea_scan_enable_tree
+moorea_move_clock_gate {u_import_crossbar.u_write_buffer.g_entry[21].u_gate.u_icg_clone6} core_clock_level1_93
 
-# the HB cells serve the hold repair alone: in run r19 the slew repair, which times a new
-# net without a wire, put HB1xp67 delay cells on the write buffer's long data wires, which
-# after the route drove 29 to 34 fF at 676 to 793 ps of slew
+# wire loads
+# a net that a repair changes loses its extracted parasitics and would be timed with no
+# wire; in run r20 the hold repair put an HB4xp67 delay cell on a 49 um net of the write
+# buffer that after the route carried 18.1 fF, 313.9 ps of slew and 309.9 ps of delay,
+# and setup missed by 153.7 ps at SS behind it, while buffers that the repairs put on
+# long wires drove 100 um nets at up to 336 ps; every changed net therefore carries a
+# wire load of 0.30 fF per um of its pin spread, near the 90th percentile of extracted
+# capacitance per um of spread over r20's final nets (0.19 to 0.28 median, 0.22 to 0.42
+# at the 90th percentile, pins included), and the loads are renewed after each repair
+proc moorea_wire_loads {start_pins} {
+    set cap_per_um 0.30
+    set block [ord::get_db_block]
+    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set loaded 0
+    set missing 0
+    set total 0.0
+    dict for {name pins} [moorea_net_pins] {
+        if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} continue
+        set sta_net [sta::find_net $name]
+        if {$sta_net eq "" || $sta_net eq "NULL"} {
+            incr missing
+            continue
+        }
+        set box [[$block findNet $name] getTermBBox]
+        set cap [expr {$cap_per_um * ([$box dx] + [$box dy]) / $dbu}]
+        set_load $cap $sta_net
+        set total [expr {$total + $cap}]
+        incr loaded
+    }
+    if {$missing} {
+        utl::error FLW 947 "$missing changed nets are not found in the timing graph"
+    }
+    puts "repair: wire loads on $loaded changed nets, [format %.1f $total] fF in all"
+}
+
+# slew and capacitance with a 20% margin
+# in run r20 a pin under the repair's 288 ps target on the first route's parasitics
+# reached 325 ps on the ECO's new route, so the ECO repairs to 256 ps; the HB cells serve the hold repair
+# alone, since in run r19 the slew repair put HB1xp67 cells on the write buffer's long
+# data wires, which after the route drove 29 to 34 fF at 676 to 793 ps of slew
+proc moorea_eco_repair_design {start_pins} {
+    unset_case_analysis [get_ports scan_enable]
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports scan_enable]
+    set_case_analysis 0 [get_ports scan_mode]
+    moorea_wire_loads $start_pins
+    moorea_repair_report "after design repair"
+}
+
 set hold_cells [get_lib_cells */HB*]
 set_dont_use $hold_cells
-moorea_repair_design
+moorea_wire_loads $start_pins
+moorea_eco_repair_design $start_pins
 unset_case_analysis [get_ports scan_enable]
 moorea_split_wide_nets 300 _wide
 set_case_analysis 0 [get_ports scan_enable]
+moorea_eco_repair_design $start_pins
 repair_timing -setup -setup_margin $::env(MOOREA_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+moorea_wire_loads $start_pins
 moorea_repair_report "after setup repair"
-unset_dont_use $hold_cells
 
 # scan inputs of the core chains
 # the ECO times func alone, where these ports count from the mean core_clk arrival, but
@@ -149,8 +229,23 @@ set core_reference [at_mean_arrival core_clk]
 for {set chain 12} {$chain < 24} {incr chain} {
     set_input_delay {*}$core_reference -min -30 [get_ports "scan_in\[$chain\]"]
 }
+
+# hold with plain buffers
+# a net that the hold repair makes has no wire load until the repair ends, and an HB cell
+# (at most 0.67 of drive) on a long new net missed setup in run r20, so the repair here
+# uses buffers, which drive such a wire; the setup repair then meets what the wire loads
+# show, and the hold repair runs once more
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+moorea_wire_loads $start_pins
 moorea_repair_report "after hold repair"
+repair_timing -setup -setup_margin $::env(MOOREA_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+moorea_wire_loads $start_pins
+moorea_repair_report "after the second setup repair"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+moorea_wire_loads $start_pins
+moorea_repair_report "after the second hold repair"
+moorea_eco_repair_design $start_pins
+unset_dont_use $hold_cells
 moorea_legalize $start_places
 
 # every new and changed driver is then checked with placement estimates of all nets,
