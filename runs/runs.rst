@@ -427,6 +427,29 @@ where their figures come from. r9 was the first run to reach GDS.
      - 0 after 8 router passes
      - 161,383 / 177,095 standard cells
      - not recorded
+   * - r21 trials, ECO repair
+     - b05c83d (r19's first route, scratch copies of flow/eco.tcl)
+     - the ECO repair alone with wire loads of 0.30 fF/um on changed nets
+       (``r21_eco.rst``): r20's form reads -118.6 ps with the loads at r20's sign-off
+       path; r21's form (buffers for hold, setup and hold twice) ends at +10.0 ps
+     - -118.6 (r20's form), +10.0 (r21's form)
+     - -952.1, then 0
+     - -27.6 (r20's form), +15.0 (r21's form)
+     - not run
+     - not run
+     - 161,383 / not counted
+     - not recorded
+   * - r21, final
+     - b05c83d (flow 1bc4b91)
+     - the ECO stage with wire loads on changed nets, buffers for hold and one clock gate
+       moved, finish, the hand-off views and ``signoff run`` (slack and electrical open)
+     - -44.5 (signoff, SS, func), 27 endpoints; output setup -1.1 at ``scan_out[4]``
+     - -392
+     - every hold check met (signoff)
+     - 0 (ECO global route)
+     - 0 after 8 router passes
+     - 161,383 / 177,379 standard cells
+     - not recorded
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
@@ -445,7 +468,7 @@ sign-off, the netlist name fault, and the tree at global route) and ``r17_signof
 (the upper clock nets on M6 and M7 through sign-off, and the lane tree trials) and
 ``r18_signoff.rst`` (the tree stage's lane trees through sign-off, and the H-tree trials)
 and ``r19_signoff.rst`` (the ECO stage inside ``make signoff``, and the repeater fault
-it found) and ``r20_eco.rst`` (the ECO routes on r19's first route). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
+it found) and ``r20_eco.rst`` (the ECO routes on r19's first route) and ``r21_eco.rst`` (wire loads on the ECO's changed nets). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
 --record`` in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
