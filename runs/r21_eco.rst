@@ -141,7 +141,7 @@ ps), scan shift pass, four-state pass, floorplan and scan check 16 passed.
 
 ``signoff run`` (``make signoff``), as read while it ran: lock, size, design, structure,
 bench, coverage, equiv, mutants, rtl, gatesim, drc, placement, crossings, parasitics,
-corners, grid, lvs, power, macros, constrained, sdc and ir pass. Clocks passes on its
+corners, grid, lvs, power, macros, exceptions, constrained, sdc and ir pass. Clocks passes on its
 own figures (46 of 47 items) and failed only on its pending row, which asked to be
 removed and was: the port register skew that r20 missed at one write buffer register is
 met after the clock gate move. Routing, antenna and the goals had not ended at 08:46,
