@@ -198,10 +198,10 @@ capacity, steps, backpressure, full_load and late_records.
        record FIFO overflowed and the step never ended. Counts of 17 and 15 in turn,
        four ports, and one region filled by cells of random counts failed the same way.
      - high
-     - A record takes any free slot of its cell. The allocator keeps slots left and
-       the next row per cell and bank, each FIFO head chooses the first open bank from
-       a start spread by its rank (fuller FIFOs first, then round robin), and each bank
-       grants the highest-ranked head that chose it. The order of a cell's atoms in
+     - A record takes a free slot of its cell in any bank (within three rounds of K
+       slots, see T8). Each FIFO head chooses the first open bank from a start spread
+       by its rank (fuller FIFOs first, then round robin), and each bank grants the
+       highest-ranked head that chose it. The order of a cell's atoms in
        its slots is free. A record left with one open bank that does not get it at
        once waits in a 4-entry bound queue of its port (see T7).
      - full_load (every case above, two seeds), workload, capacity
@@ -245,3 +245,17 @@ capacity, steps, backpressure, full_load and late_records.
        bit disagrees with its cell under the active tower cell count is dropped at the
        FIFO head.
      - full_load (one_bank, last_atoms), late_records (misplaced)
+   * - T8
+     - A review of the layout of the fixes of T3 and T7 (runs r22 and r23) found that
+       the allocator's count and next row per cell and bank (4,864 flops with their
+       updates and lookups) put synthesis at 185,390 counted cells against the ceiling
+       of 150,000, and that deciding the open-bank lookup, the grant and the FIFO pop
+       in one cycle missed setup at placement by 276 ps.
+     - high
+     - Per cell a round and three flags per bank. The open banks of the two entries at
+       the front of each FIFO are looked up a cycle ahead and registered, and a
+       granted entry leaves its FIFO in the next cycle while the entry behind it is
+       the head. A head is bound to one bank only in its cell's last three rounds,
+       where the flags cover every slot left.
+     - full_load (every case, two seeds), capacity (one cell from six ports),
+       workload; synthesis and placement of run r24

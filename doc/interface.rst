@@ -519,13 +519,15 @@ Requests that meet
      - Allowed. They change only the shadow registers and are used by the next
        activation.
    * - ports competing for one bank
-     - A FIFO head may take a free slot of its cell in any bank of the region. Up to K
-       heads with free slots in every bank take different banks in one cycle. Each
-       bank takes one record per cycle, and a head that does not get a bank asks again
-       in the next cycle. A record whose cell has free slots in one bank only, and
-       that does not get that bank at once, waits in a 4-entry queue of its port, so
-       the records behind it go on. Every port sustains one record every 2 cycles at
-       full link load, whatever the cells and order of the records.
+     - A FIFO head may take a free slot of its cell in any bank of the region, within
+       the group of K consecutive slots of the cell (counted from its base) that holds
+       its lowest free slot and the two groups after it. Up to K heads with free slots
+       in every bank take different banks in one cycle. Each bank takes one record per
+       cycle, and a head that does not get a bank asks again in the next cycle. A
+       record whose cell has its remaining slots in one bank only, and that does not
+       get that bank at once, waits in a 4-entry queue of its port, so the records
+       behind it go on. Every port sustains one record every 2 cycles at full link
+       load, whatever the cells and order of the records.
    * - a crossbar write against a scheduler read on one bank
      - The write has priority. The scheduler sees the write one cycle ahead and delays
        its read, so the two never meet at the macro.

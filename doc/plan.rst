@@ -56,8 +56,8 @@ and the pair scheduler sweeps tower and plate cell pairs as their cells complete
    * - ``import_crossbar``
      - 1
      - ``core_clk``
-     - transport from the leg, record FIFOs with packet commit, slot allocation per cell
-       and bank, bound queues, bank grants and writes
+     - transport from the leg, record FIFOs with packet commit, slot allocation per
+       cell, bound queues, bank grants and writes
    * - ``atom_bank``
      - ``NUM_BANKS``
      - ``core_clk``
@@ -173,32 +173,48 @@ The atoms of cell c fill the region slots base(c) to base(c) + n(c) - 1, where n
 its expected count, and slot s lies in bank s mod K at row s / K, with K = NUM_BANKS/2.
 The slots of a cell are thus striped over the banks of its region, and in each bank
 they form one run of rows. Banks 0 to K-1 hold the tower and banks K to 2K-1 the plate.
-Which slot a record takes is decided when it is granted a bank. The allocator keeps, for
-every cell and every bank of the cell's region, the number of slots left and the next
-row, loaded from the active bases and expected counts in the cycle after activation,
-and a record may take the next row of any bank in which its cell has a slot left.
+Which slot a record takes is decided when it is granted a bank. Slot k of a cell,
+counted from its base, lies in round k / K, and a round holds one slot of the cell in
+every bank of its region, except that the cell's last round may be partial. The
+allocator keeps, for every cell, its current round and three flags per bank that mark
+the slots taken in that round and in the two rounds after it, all cleared in the cycle
+after activation. A granted record takes the first free slot of its bank within these
+three rounds, and the round moves on when every slot of it is taken. The row follows
+from the cell's base row, the round, the flags and whether the bank lies before the
+base's bank. A cell thus needs 21 flops at K = 4 instead of a count and a row pointer
+per bank.
 
 Every FIFO head that holds a committed atom record asks for a bank while a step runs.
-Its open banks are those in which its cell has a slot left. The counts trail the grants
-by one cycle, so a bank granted to the same cell in the cycle before stays open only if
-it had two slots left. A head with no open bank holds a record for a complete cell and
-is dropped. The heads of one region are ranked, ports whose record FIFO holds 10 or
-more slots first, then the others in a round-robin order whose start moves by one port
-every cycle. Each head chooses the first open bank at or after its rank plus a start
-bank that moves by one bank every cycle, so up to K heads with every bank open choose
-different banks. Each bank grants the highest-ranked head that chose it, and the
-granted head pops. A head that is not granted asks again in the next cycle. A port thus
-takes at most one record per cycle, twice its arrival rate.
+Its open banks are the banks in which its cell has a free slot within its three rounds.
+The open banks of the two entries at the front of each FIFO are looked up one cycle
+ahead from the flags, less the grants of that cycle, and registered, so that the grant
+starts from flops. A bank granted to the same cell in the cycle before therefore stays
+open only if it had two free slots. The flags of a cell trail its grants by two cycles,
+which is why three rounds are kept: a cell that gets K records in every cycle still
+sees K free slots. A head whose cell is complete is dropped. A head with no open bank
+whose cell is not complete waits, which happens only while grants that complete a
+round are not yet applied. The heads of one region are ranked, ports whose record FIFO
+holds 10 or more slots first, then the others in a round-robin order whose start moves
+by one port every cycle. Each head chooses the first open bank at or after its rank
+plus a start bank that moves by one bank every cycle, so up to K heads with every bank
+open choose different banks. Each bank grants the highest-ranked head that chose it. A
+granted head leaves its FIFO in the next cycle, and in that cycle the entry behind it
+is the head, so the grant reaches one register per port and a port still takes one
+record per cycle, twice its arrival rate. A head that is not granted asks again in the
+next cycle.
 
-A head whose cell has a slot left in one bank only is bound to that bank. It asks for
-the bank once. If a bound queue head already holds that bank, or the head has waited a
-cycle, it moves into its port's bound queue of 4 entries instead, so that the records
-behind it go on to the other banks. Each bank first serves the bound queue heads that
-hold it, in the same rank order, and a FIFO head never chooses a bank that a bound
-queue head holds. A bound record whose bank has no slot left when it reaches the queue
+A head whose cell is in its last three rounds and has free slots in one bank only is
+bound to that bank, because the flags then cover every slot that the cell has left. It
+asks for the bank once. If a bound queue head already holds that bank, or the head has
+waited a cycle, it moves into its port's bound queue of 4 entries instead, so that the
+records behind it go on to the other banks. Each bank first serves the bound queue heads
+that hold it, in the same rank order, and a FIFO head never chooses a bank that a bound
+queue head holds. A bound record whose bank has no free slot when it reaches the queue
 head is dropped like any record of a complete cell. The bound queues belong to the
 running step, so activation empties them, and a bound record that is still waiting when
-no step runs is dropped.
+no step runs is dropped. Before its last three rounds, a cell with free slots in one
+bank only has that bank's slot left in its current round, and the round moves on as
+soon as it is taken, so such a head waits at its FIFO head.
 
 An atom that reaches its FIFO head with a region bit that disagrees with its cell index
 under the active tower cell count is dropped as well. Only an atom classified under an
@@ -223,13 +239,16 @@ whole packet.
 
    * - Cycle
      - Event
+   * - -1
+     - open banks of the entries that can be at the head in cycle 0 looked up and
+       registered
    * - 0
-     - head ranked, bank chosen and granted, head pops, record held in its port's
-       granted-data register (a bound record that waits moves to its bound queue and
-       is granted from there one or more cycles later)
+     - head ranked, bank chosen and granted, record held in its port's granted-data
+       register (a bound record that waits moves to its bound queue and is granted
+       from there one or more cycles later)
    * - 1
-     - ``bank_write_next`` high, row read from the cell's next row in that bank, counts
-       updated, data selected
+     - ``bank_write_next`` high, granted entry leaves the FIFO, row computed from the
+       cell's round and flags, flags updated, data selected
    * - 2
      - bank write (``we_in`` high at the macro)
 

@@ -8,11 +8,12 @@ module bank_allocator #(
   input  logic [63:0][10:0]                cell_expected,
   input  logic                             allocating,
   input  logic [5:0]                       candidate,
+  input  logic [5:0]                       taken,
   input  logic [5:0]                       waited,
   input  logic [5:0]                       urgent,
   input  logic [5:0]                       head_region,
   input  logic [5:0][5:0]                  head_cell,
-  input  logic [5:0][63:0]                 head_cell_select,
+  input  logic [5:0][1:0][5:0]             next_cell,
   input  logic [5:0]                       bound_valid,
   input  logic [5:0][NUM_BANKS-1:0]        bound_bank,
   input  logic [5:0][5:0]                  bound_cell,
@@ -34,17 +35,19 @@ module bank_allocator #(
   localparam int K = NUM_BANKS / 2;
   localparam int BANK_BITS = $clog2(K);
 
-  // slots left and next row of every cell in each bank of its region
-  // A record may take any slot of its cell, so a cell keeps one count and one row pointer
-  // per bank, and a record goes to whichever bank with a slot left is free.
-  logic [63:0][K-1:0][8:0] slots_left;
-  logic [63:0][K-1:0][7:0] next_row;
-  logic [63:0][K-1:0]      some_left;
-  logic [63:0][K-1:0]      two_left;
+  // Slot k of a cell, counted from its base, lies in round k / K. A round holds one slot
+  // of the cell in every bank of its region, except the cell's last round, which may be
+  // partial. Records take the free slots of the cell's current round and of the two
+  // rounds after it, in any bank, and the round moves on when its slots are taken. A cell
+  // thus keeps a round number and three flags per bank instead of a count per bank. Three
+  // rounds are needed because the flags trail the grants by two cycles, and a cell that
+  // gets K records in every cycle must still see K free slots.
+  logic [63:0][8:0]        round;
+  logic [63:0][2:0][K-1:0] taken_rounds;
 
-  // grants of the cycle before, applied to the counts in this cycle
+  // grants of the cycle before, applied to the rounds in this cycle
   logic [NUM_BANKS-1:0][63:0] bank_cell_select;
-  logic [63:0][K-1:0]         taken;
+  logic [63:0][K-1:0]         granted;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -52,90 +55,156 @@ module bank_allocator #(
     end
     for (int c = 0; c < 64; c++) begin
       for (int j = 0; j < K; j++) begin
-        taken[c][j] = bank_cell_select[j][c] | bank_cell_select[K + j][c];
+        granted[c][j] = bank_cell_select[j][c] | bank_cell_select[K + j][c];
       end
     end
   end
 
-  // slots of a cell in bank j of its region: the cell's slots start at its base, and slot s
-  // lies in bank s mod K at row s / K
-  // every bank of a cell holds either the whole rows of the cell or one slot more, and its
-  // first row is the base row or the one after it, so each cell needs one increment of each
-  logic [63:0][K-1:0][8:0] initial_left;
-  logic [63:0][K-1:0][7:0] initial_row;
+  // free slots of every cell
+  // A bank is open once if the cell has one free slot in it within its three rounds, and
+  // twice if it has two. The grants of the cycle before are taken off already, so the
+  // flags hold for this cycle, but for a round that these grants complete.
+  logic [63:0][K-1:0]        open_once;
+  logic [63:0][K-1:0]        open_twice;
+  logic [63:0]               full;
+  logic [63:0]               last_rounds;
+  logic [63:0][7:0]          row_base;
+  logic [63:0][K-1:0]        row_carry;
+  logic [63:0]               complete;
+  logic [63:0][2:0][K-1:0]   taken_after;
 
   always_comb begin
     for (int c = 0; c < 64; c++) begin
-      logic [8:0] whole_rows;
-      logic [8:0] whole_rows_more;
-      logic [7:0] base_row;
-      logic [7:0] base_row_next;
-      whole_rows = 9'(cell_expected[c] / 11'(K));
-      whole_rows_more = whole_rows + 9'd1;
-      base_row = 8'(cell_base[c] / 11'(K));
-      base_row_next = base_row + 8'd1;
+      logic [8:0]         whole_rounds;
+      logic [BANK_BITS:0] last_slots;
+      logic [BANK_BITS:0] base_bank;
+      logic [9:0]         ahead;
+      logic [K-1:0]       in_last;
+      logic [2:0][K-1:0]  slot;
+      logic [2:0][K-1:0]  free;
+      logic [K-1:0]       some;
+      logic [K-1:0]       two;
+      logic [K-1:0]       three;
+
+      whole_rounds = 9'(cell_expected[c] / 11'(K));
+      last_slots = (BANK_BITS+1)'(cell_expected[c] % 11'(K));
+      base_bank = (BANK_BITS+1)'(cell_base[c] % 11'(K));
+      ahead = {1'b0, whole_rounds} - {1'b0, round[c]};
       for (int j = 0; j < K; j++) begin
-        logic [BANK_BITS:0] offset;
-        offset = (BANK_BITS+1)'((j + K - 32'(cell_base[c] % 11'(K))) % K);
-        initial_left[c][j] = 11'(offset) < cell_expected[c] % 11'(K) ? whole_rows_more : whole_rows;
-        initial_row[c][j] = 11'(j) < cell_base[c] % 11'(K) ? base_row_next : base_row;
+        in_last[j] = (BANK_BITS+1)'((j + K - 32'(base_bank)) % K) < last_slots;
+        for (int r = 0; r < 3; r++) begin
+          slot[r][j] = (!ahead[9] && ahead > 10'(r)) || (ahead == 10'(r) && in_last[j]);
+        end
+        row_carry[c][j] = (BANK_BITS+1)'(j) < base_bank;
       end
+      for (int r = 0; r < 3; r++) begin
+        free[r] = slot[r] & ~taken_rounds[c][r];
+      end
+      some = free[0] | free[1] | free[2];
+      two = (free[0] & free[1]) | (free[0] & free[2]) | (free[1] & free[2]);
+      three = free[0] & free[1] & free[2];
+
+      open_once[c] = (some & ~granted[c]) | (two & granted[c]);
+      open_twice[c] = (two & ~granted[c]) | (three & granted[c]);
+      full[c] = ahead[9] || (ahead == '0 && last_slots == '0);
+      last_rounds[c] = ahead[9] || ahead <= (last_slots == '0 ? 10'd3 : 10'd2);
+      row_base[c] = 8'(cell_base[c] / 11'(K)) + round[c][7:0];
+
+      // a grant takes the first round with a free slot in its bank, and the round moves
+      // on when every slot of it is taken
+      taken_after[c][0] = taken_rounds[c][0] | granted[c];
+      taken_after[c][1] = taken_rounds[c][1] | (granted[c] & taken_rounds[c][0]);
+      taken_after[c][2] = taken_rounds[c][2] | (granted[c] & taken_rounds[c][1]);
+      complete[c] = (taken_after[c][0] | ~slot[0]) == '1 && !full[c];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
-      for (int j = 0; j < K; j++) begin
-        logic [8:0] left;
-        if (reset) begin
-          left = '0;
-          next_row[c][j] <= '0;
-        end else if (initialize) begin
-          left = initial_left[c][j];
-          next_row[c][j] <= initial_row[c][j];
-        end else begin
-          left = slots_left[c][j] - 9'(taken[c][j]);
-          next_row[c][j] <= next_row[c][j] + 8'(taken[c][j]);
-        end
-        slots_left[c][j] <= left;
-        some_left[c][j] <= left != '0;
-        two_left[c][j] <= left[8:1] != '0;
+      if (reset || initialize) begin
+        round[c] <= '0;
+        taken_rounds[c] <= '0;
+      end else if (complete[c]) begin
+        round[c] <= round[c] + 9'd1;
+        taken_rounds[c] <= {K'(0), taken_after[c][2], taken_after[c][1]};
+      end else begin
+        taken_rounds[c] <= taken_after[c];
       end
     end
   end
 
-  // row of each granted record, read before the row pointer moves on
+  // row of each granted record, from the round state before the grant is applied
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_row[b] = '0;
+      logic [7:0] base;
+      logic       carry;
+      logic [1:0] later;
+      base = '0;
+      carry = 1'b0;
+      later = '0;
       for (int c = 0; c < 64; c++) begin
-        bank_row[b] = bank_row[b] | (next_row[c][b % K] & {8{bank_cell_select[b][c]}});
+        base = base | (row_base[c] & {8{bank_cell_select[b][c]}});
+        carry = carry | (row_carry[c][b % K] & bank_cell_select[b][c]);
+        later = later | ({taken_rounds[c][1][b % K], taken_rounds[c][0][b % K]} & {2{bank_cell_select[b][c]}});
+      end
+      bank_row[b] = base + 8'(carry) + 8'(later[0]) + 8'(later[1]);
+    end
+  end
+
+  // lookup of the two entries that can be at each fifo head in the next cycle, registered
+  // so that the grant starts from flops
+  logic [5:0][1:0][K-1:0] look_once;
+  logic [5:0][1:0][K-1:0] look_twice;
+  logic [5:0][1:0]        look_full;
+  logic [5:0][1:0]        look_last;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 6; port++) begin
+      for (int head = 0; head < 2; head++) begin
+        logic [63:0]  select;
+        logic [K-1:0] once;
+        logic [K-1:0] twice;
+        logic         is_full;
+        logic         is_last;
+        select = moorea_pkg::cell_select(next_cell[port][head]);
+        once = '0;
+        twice = '0;
+        is_full = 1'b0;
+        is_last = 1'b0;
+        for (int c = 0; c < 64; c++) begin
+          once = once | (open_once[c] & {K{select[c]}});
+          twice = twice | (open_twice[c] & {K{select[c]}});
+          is_full = is_full | (full[c] & select[c]);
+          is_last = is_last | (last_rounds[c] & select[c]);
+        end
+        look_once[port][head] <= once;
+        look_twice[port][head] <= twice;
+        look_full[port][head] <= is_full;
+        look_last[port][head] <= is_last;
       end
     end
   end
 
   // banks open to each head
-  // The counts trail the grants by a cycle, so a bank granted to the same cell in the
-  // cycle before is open only if it had two slots left.
+  // The lookup trails the grants by a cycle, so a bank granted to the same cell in the
+  // cycle before stays open only if it was open twice.
   logic [5:0][K-1:0] open_bank;
+  logic [5:0]        last_head;
 
   always_comb begin
     for (int port = 0; port < 6; port++) begin
+      logic [K-1:0] once;
+      logic [K-1:0] twice;
+      once = look_once[port][taken[port]];
+      twice = look_twice[port][taken[port]];
+      cell_full[port] = look_full[port][taken[port]];
+      last_head[port] = look_last[port][taken[port]];
       for (int j = 0; j < K; j++) begin
-        logic some;
-        logic two;
         logic pending;
-        some = 1'b0;
-        two = 1'b0;
-        for (int c = 0; c < 64; c++) begin
-          some = some | (some_left[c][j] & head_cell_select[port][c]);
-          two = two | (two_left[c][j] & head_cell_select[port][c]);
-        end
         pending = (bank_granted[j] && bank_cell[j] == head_cell[port]) ||
                   (bank_granted[K + j] && bank_cell[K + j] == head_cell[port]);
-        open_bank[port][j] = two || (some && !pending);
+        open_bank[port][j] = twice[j] || (once[j] && !pending);
       end
-      cell_full[port] = open_bank[port] == '0;
     end
   end
 
@@ -151,9 +220,12 @@ module bank_allocator #(
     end
   end
 
-  // A head with one open bank left asks for it once. If that bank is held by a bound
-  // queue head, or the head has already waited a cycle, it moves to its port's bound
-  // queue instead, so that it holds up neither the records behind it nor the other banks.
+  // A head with one open bank in the cell's last three rounds has its slots in that bank
+  // only. It asks for the bank once. If that bank is held by a bound queue head, or the
+  // head has already waited a cycle, it moves to its port's bound queue instead, so that
+  // it holds up neither the records behind it nor the other banks. Before the last two
+  // rounds a single open bank means that the round ends with that slot, and the head
+  // waits for it.
   logic [5:0] single_bank;
 
   always_comb begin
@@ -163,32 +235,29 @@ module bank_allocator #(
       for (int j = 0; j < K; j++) begin
         move_bank[port][K * 32'(head_region[port]) + j] = open_bank[port][j];
       end
-      move_aside[port] = candidate[port] && single_bank[port] && bound_room[port] &&
+      move_aside[port] = candidate[port] && single_bank[port] && last_head[port] && bound_room[port] &&
                          (waited[port] || (move_bank[port] & bound_busy) != '0);
     end
   end
 
   // bound queue heads, each asking for its own bank
+  // A bound record is in its cell's last three rounds, so its slot flags are exact, and a
+  // closed bank means that its cell is complete.
   logic [NUM_BANKS-1:0][5:0] bound_request;
 
   always_comb begin
     for (int port = 0; port < 6; port++) begin
       logic [63:0]  select;
-      logic [K-1:0] some;
-      logic [K-1:0] two;
+      logic [K-1:0] once;
       logic         open;
       select = moorea_pkg::cell_select(bound_cell[port]);
-      some = '0;
-      two = '0;
+      once = '0;
       for (int c = 0; c < 64; c++) begin
-        some = some | (some_left[c] & {K{select[c]}});
-        two = two | (two_left[c] & {K{select[c]}});
+        once = once | (open_once[c] & {K{select[c]}});
       end
       open = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (bound_bank[port][b] && (two[b % K] || (some[b % K] && !(bank_granted[b] && bank_cell[b] == bound_cell[port])))) begin
-          open = 1'b1;
-        end
+        open = open | (bound_bank[port][b] & once[b % K]);
       end
       bound_full[port] = bound_valid[port] && allocating && !open;
       for (int b = 0; b < NUM_BANKS; b++) begin

@@ -11,7 +11,6 @@ module import_crossbar #(
   input  logic                        step_running,
   input  logic                        step_activate,
   input  logic                        expected_parity,
-  input  logic [6:0]                  tower_cells,
   output logic [5:0]                  port_committed,
   input  logic [63:0][10:0]           cell_expected,
   input  logic [63:0][10:0]           cell_base,
@@ -27,17 +26,19 @@ module import_crossbar #(
   logic [5:0][64:0]           half_data;
   logic [5:0]                 half_commit;
   logic [5:0]                 half_rewind;
-  logic [5:0]                 head_valid;
-  logic [5:0]                 head_commit;
-  logic [5:0]                 head_misplaced;
-  logic [5:0]                 head_parity;
-  logic [5:0]                 head_count_ok;
-  logic [5:0]                 head_region;
-  logic [5:0][5:0]            head_cell;
-  logic [5:0][63:0]           head_cell_select;
+  logic [5:0][1:0]            fifo_valid;
+  logic [5:0][1:0]            fifo_stale;
+  logic [5:0][1:0]            fifo_commit;
+  logic [5:0][1:0]            fifo_parity;
+  logic [5:0][1:0]            fifo_count_ok;
+  logic [5:0][1:0]            fifo_region;
+  logic [5:0][1:0][5:0]       fifo_cell;
+  logic [5:0][1:0][5:0]       next_cell;
   logic [5:0][127:0]          head_data;
-  logic [5:0]                 pop;
   logic [5:0]                 filling;
+  logic [5:0]                 taken;
+  logic [5:0]                 take;
+  logic                       mark_stale;
 
   // transport down the leg and record fifos
   for (genvar port = 0; port < 6; port++) begin : g_port
@@ -57,44 +58,95 @@ module import_crossbar #(
     );
 
     record_fifo u_fifo (
-      .clk              (clk),
-      .reset            (reset),
-      .port_reset       (port_reset[port]),
-      .half_valid       (half_valid[port]),
-      .half_second      (half_second[port]),
-      .half_data        (half_data[port]),
-      .half_commit      (half_commit[port]),
-      .half_rewind      (half_rewind[port]),
-      .pop              (pop[port]),
-      .tower_cells      (tower_cells),
-      .head_valid       (head_valid[port]),
-      .head_misplaced   (head_misplaced[port]),
-      .head_commit      (head_commit[port]),
-      .head_parity      (head_parity[port]),
-      .head_count_ok    (head_count_ok[port]),
-      .head_region      (head_region[port]),
-      .head_cell        (head_cell[port]),
-      .head_cell_select (head_cell_select[port]),
-      .head_data        (head_data[port]),
-      .filling          (filling[port])
+      .clk           (clk),
+      .reset         (reset),
+      .port_reset    (port_reset[port]),
+      .half_valid    (half_valid[port]),
+      .half_second   (half_second[port]),
+      .half_data     (half_data[port]),
+      .half_commit   (half_commit[port]),
+      .half_rewind   (half_rewind[port]),
+      .step_activate (step_activate),
+      .mark_stale    (mark_stale),
+      .advance       (taken[port]),
+      .head_valid    (fifo_valid[port]),
+      .head_stale    (fifo_stale[port]),
+      .head_commit   (fifo_commit[port]),
+      .head_parity   (fifo_parity[port]),
+      .head_count_ok (fifo_count_ok[port]),
+      .head_region   (fifo_region[port]),
+      .head_cell     (fifo_cell[port]),
+      .next_cell     (next_cell[port]),
+      .taken_data    (head_data[port]),
+      .filling       (filling[port])
     );
   end
 
+  // the head is the entry behind the one taken in the cycle before
+  logic [5:0]      head_valid;
+  logic [5:0]      head_stale;
+  logic [5:0]      head_commit;
+  logic [5:0]      head_parity;
+  logic [5:0]      head_count_ok;
+  logic [5:0]      head_region;
+  logic [5:0][5:0] head_cell;
+
+  always_comb begin
+    for (int port = 0; port < 6; port++) begin
+      head_valid[port] = fifo_valid[port][taken[port]];
+      head_stale[port] = fifo_stale[port][taken[port]];
+      head_commit[port] = fifo_commit[port][taken[port]];
+      head_parity[port] = fifo_parity[port][taken[port]];
+      head_count_ok[port] = fifo_count_ok[port][taken[port]];
+      head_region[port] = fifo_region[port][taken[port]];
+      head_cell[port] = fifo_cell[port][taken[port]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken <= '0;
+    end else begin
+      taken <= take;
+    end
+  end
+
+  // records written into a fifo up to STALE_CYCLES after an activation arrived before it
+  localparam int STALE_CYCLES = 12;
+
+  logic [3:0] since_activation;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      since_activation <= '0;
+    end else if (step_activate) begin
+      since_activation <= 4'(STALE_CYCLES);
+    end else if (since_activation != '0) begin
+      since_activation <= since_activation - 4'd1;
+    end
+  end
+
+  assign mark_stale = step_activate || since_activation != '0;
+
   // step control
-  // The slot counts are loaded from the active bases, which change at the activation edge,
-  // so allocation starts two cycles after activation.
+  // The slot state is loaded from the active bases, which change at the activation edge,
+  // and the fifo heads read it a cycle ahead, so allocation starts three cycles after
+  // activation.
   logic initialize;
+  logic initialized;
   logic allocating;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       initialize <= 1'b0;
+      initialized <= 1'b0;
     end else begin
       initialize <= step_activate;
+      initialized <= initialize;
     end
   end
 
-  assign allocating = step_running && !initialize;
+  assign allocating = step_running && !initialize && !initialized;
 
   // commits at the fifo heads
   logic [5:0] commit_good;
@@ -109,15 +161,14 @@ module import_crossbar #(
     if (reset) begin
       port_committed <= '0;
     end else begin
-      port_committed <= commit_valid & ~pop;
+      port_committed <= commit_valid & ~take;
     end
   end
 
   // atoms at the fifo heads
-  // An atom that reaches the head while no step runs is a surplus of the step that ended,
-  // because the atoms of the next step follow its barrier. It is dropped, so that it can
-  // neither hold a commit back nor enter the next step. So is an atom whose region no
-  // longer matches its cell.
+  // An atom that reaches the head while no step runs, or that arrived before the
+  // activation of the running step, belongs to an earlier step and is dropped, so that it
+  // can neither hold a commit back nor enter the next step.
   logic [5:0] head_atom;
   logic [5:0] stale;
   logic [5:0] move_aside;
@@ -127,9 +178,9 @@ module import_crossbar #(
   logic [5:0] cell_full;
 
   assign head_atom = head_valid & ~head_commit;
-  assign stale = head_atom & ({6{!step_running}} | head_misplaced);
-  assign candidate = head_atom & ~head_misplaced & {6{allocating}};
-  assign pop = grant | stale | (candidate & cell_full) | move_aside | commit_refused | (commit_valid & {6{step_activate}});
+  assign stale = head_atom & ({6{!step_running}} | head_stale);
+  assign candidate = head_atom & ~head_stale & {6{allocating}};
+  assign take = grant | stale | (candidate & cell_full) | move_aside | commit_refused | (commit_valid & {6{step_activate}});
 
   // a head that asked for a bank and stays for the next cycle
   logic [5:0] waited;
@@ -138,7 +189,7 @@ module import_crossbar #(
     if (reset) begin
       waited <= '0;
     end else begin
-      waited <= candidate & ~pop;
+      waited <= candidate & ~take;
     end
   end
 
@@ -194,11 +245,12 @@ module import_crossbar #(
     .cell_expected    (cell_expected),
     .allocating       (allocating),
     .candidate        (candidate),
+    .taken            (taken),
     .waited           (waited),
     .urgent           (filling),
     .head_region      (head_region),
     .head_cell        (head_cell),
-    .head_cell_select (head_cell_select),
+    .next_cell        (next_cell),
     .bound_valid      (bound_valid),
     .bound_bank       (bound_bank),
     .bound_cell       (bound_cell),

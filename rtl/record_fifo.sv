@@ -7,17 +7,18 @@ module record_fifo (
   input  logic [64:0]      half_data,
   input  logic             half_commit,
   input  logic             half_rewind,
-  input  logic             pop,
-  input  logic [6:0]       tower_cells,
-  output logic             head_valid,
-  output logic             head_misplaced,
-    output logic             head_commit,
-  output logic             head_parity,
-  output logic             head_count_ok,
-  output logic             head_region,
-  output logic [5:0]       head_cell,
-  output logic [63:0]      head_cell_select,
-  output logic [127:0]     head_data,
+  input  logic             step_activate,
+  input  logic             mark_stale,
+  input  logic             advance,
+  output logic [1:0]       head_valid,
+  output logic [1:0]       head_stale,
+  output logic [1:0]       head_commit,
+  output logic [1:0]       head_parity,
+  output logic [1:0]       head_count_ok,
+  output logic [1:0]       head_region,
+  output logic [1:0][5:0]  head_cell,
+  output logic [1:0][5:0]  next_cell,
+  output logic [127:0]     taken_data,
   output logic             filling
 );
 
@@ -27,9 +28,10 @@ module record_fifo (
   logic [4:0]         write_pointer;
   logic [4:0]         commit_pointer;
   logic [4:0]         read_pointer;
-  logic [4:0]         read_pointer_next;
   logic [15:0]        read_select;
   logic [15:0]        read_select_next;
+  logic [15:0]        read_select_after;
+  logic [15:0]        stale;
   logic [4:0]         written_pointer;
   logic               overflow;
   logic               second_arrives;
@@ -40,8 +42,9 @@ module record_fifo (
   logic [15:0]        entry_write;
   logic [128:0]       write_entry;
   logic [15:0][9:0]   entry_control;
-  logic [9:0]         current_control;
-  logic [9:0]         following_control;
+  logic [1:0][15:0]   next_select;
+  logic [1:0][9:0]    next_control;
+  logic [1:0]         next_stale;
 
   // reassembly of the two halves
   assign second_arrives = half_valid && half_second && assembly_valid && !port_reset;
@@ -62,7 +65,7 @@ module record_fifo (
   end
 
   // write side
-  assign full = (write_pointer - read_pointer) == 5'd16;
+  assign full = (write_pointer - read_pointer - 5'(advance)) == 5'd16;
   assign write = second_arrives && !full && !overflow;
   assign overflow_now = second_arrives && full;
   assign written_pointer = write_pointer + 5'(write);
@@ -121,76 +124,81 @@ module record_fifo (
     end
   end
 
-  // read side
-  // the following pointer is kept in its own register, so no increment precedes the
-  // head decode
-  // One-hot copies select the head and the following entry, so that no pointer bit fans
-  // out to every bit of a 16-way mux tree.
+  // records that arrived before an activation belong to the step that it ended
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_pointer <= '0;
-      read_pointer_next <= 5'd1;
-      read_select <= 16'd1;
-      read_select_next <= 16'd2;
-    end else if (pop) begin
-      read_pointer <= read_pointer_next;
-      read_pointer_next <= read_pointer_next + 5'd1;
-      read_select <= read_select_next;
-      read_select_next <= {read_select_next[14:0], read_select_next[15]};
+    for (int index = 0; index < 16; index++) begin
+      if (entry_write[index]) begin
+        stale[index] <= mark_stale;
+      end else if (step_activate) begin
+        stale[index] <= 1'b1;
+      end
     end
   end
 
-  // head decode. The current and the following entry are both decoded, so pop only selects
-  // between them. A committed entry reaches the head one cycle after its commit, which keeps
-  // the head away from an entry that is still being written.
+  // read side
+  // The crossbar takes the head or, in the cycle after it took the head, the entry behind
+  // it, so the pointer moves by the registered take and no grant reaches the head decode.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+      read_select <= 16'd1;
+      read_select_next <= 16'd2;
+      read_select_after <= 16'd4;
+    end else if (advance) begin
+      read_pointer <= read_pointer + 5'd1;
+      read_select <= read_select_next;
+      read_select_next <= read_select_after;
+      read_select_after <= {read_select_after[14:0], read_select_after[15]};
+    end
+  end
+
+  // the two entries at the head in the next cycle
   for (genvar index = 0; index < 16; index++) begin : g_control
     assign entry_control[index] = {entry[index][128:121], entry[index][1:0]};
   end
 
+  assign next_select[0] = advance ? read_select_next : read_select;
+  assign next_select[1] = advance ? read_select_after : read_select_next;
+
   always_comb begin
-    current_control = '0;
-    following_control = '0;
-    head_data = '0;
-    for (int index = 0; index < 16; index++) begin
-      current_control = current_control | (entry_control[index] & {10{read_select[index]}});
-      following_control = following_control | (entry_control[index] & {10{read_select_next[index]}});
-      head_data = head_data | (entry[index][127:0] & {128{read_select[index]}});
+    for (int head = 0; head < 2; head++) begin
+      next_control[head] = '0;
+      next_stale[head] = 1'b0;
+      for (int index = 0; index < 16; index++) begin
+        next_control[head] = next_control[head] | (entry_control[index] & {10{next_select[head][index]}});
+        next_stale[head] = next_stale[head] | (stale[index] & next_select[head][index]);
+      end
+      next_cell[head] = next_control[head][7:2];
     end
   end
+
+  // data of the entry that the crossbar may take in this cycle
+  always_comb begin
+    taken_data = '0;
+    for (int index = 0; index < 16; index++) begin
+      taken_data = taken_data | (entry[index][127:0] & {128{next_select[0][index]}});
+    end
+  end
+
+  // a committed entry reaches the head one cycle after its commit, which keeps the head away
+  // from an entry that is still being written
+  logic [4:0] committed;
+
+  assign committed = commit_pointer - read_pointer - 5'(advance);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_valid <= 1'b0;
-    end else if (pop) begin
-      head_valid <= read_pointer_next != commit_pointer;
+      head_valid <= '0;
     end else begin
-      head_valid <= read_pointer != commit_pointer;
-    end
-  end
-
-  // an atom classified under the registers of an earlier step may name a cell of the other
-  // region now, and would then take another cell's slot
-  logic current_misplaced;
-  logic following_misplaced;
-
-  assign current_misplaced = current_control[8] != ({1'b0, current_control[7:2]} >= tower_cells);
-  assign following_misplaced = following_control[8] != ({1'b0, following_control[7:2]} >= tower_cells);
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      head_misplaced <= following_misplaced;
-    end else begin
-      head_misplaced <= current_misplaced;
+      head_valid[0] <= committed != '0;
+      head_valid[1] <= committed[4:1] != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      {head_commit, head_region, head_cell, head_count_ok, head_parity} <= following_control;
-      head_cell_select <= moorea_pkg::cell_select(following_control[7:2]);
-    end else begin
-      {head_commit, head_region, head_cell, head_count_ok, head_parity} <= current_control;
-      head_cell_select <= moorea_pkg::cell_select(current_control[7:2]);
+    for (int head = 0; head < 2; head++) begin
+      {head_commit[head], head_region[head], head_cell[head], head_count_ok[head], head_parity[head]} <= next_control[head];
+      head_stale[head] <= next_stale[head];
     end
   end
 
