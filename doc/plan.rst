@@ -65,7 +65,8 @@ and the pair scheduler sweeps tower and plate cell pairs as their cells complete
    * - ``completion_tracker``
      - 1
      - ``core_clk``
-     - received count against expected count for each of 64 cells
+     - complete flag of each of 64 cells, from the allocator's count of grants
+       against the expected count
    * - ``pair_scheduler``
      - 1
      - ``core_clk``
@@ -261,9 +262,11 @@ completes. A packet that finds its FIFO full is discarded whole at its commit st
 Completion and pair sweep
 =========================
 
-The completion tracker counts the actual bank writes of each cell, up to K per region
-in one cycle, and registers the complete flag when the count reaches the expected
-count. The scheduler keeps three 64-bit sets: complete, swept, and the partners still
+The completion tracker takes the count of each cell from the allocator, whose round
+and flags already count the grants against the expected count. A cell is complete when
+all its slots are granted, and its flag is registered at the end of the cycle in which
+the last of them is written, two cycles after the grant. In the cycle after activation
+the flags come from the expected counts, so a cell with none is complete at once. The scheduler keeps three 64-bit sets: complete, swept, and the partners still
 to pair with the current cell.
 
 The ready pick chooses the lowest complete and unswept cell that holds atoms and whose
@@ -301,8 +304,8 @@ cycles against the specification's limit of 5.
    * - Cycle
      - Event
    * - 0
-     - bank write of the cell's last atom, received count and complete flag registered
-       at the end of the cycle
+     - bank write of the cell's last atom, complete flag registered at the end of the
+       cycle
    * - 1
      - ready pick, swept set and partner set loaded
    * - 2

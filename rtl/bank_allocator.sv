@@ -18,6 +18,7 @@ module bank_allocator #(
   input  logic [5:0][NUM_BANKS-1:0]        bound_bank,
   input  logic [5:0][5:0]                  bound_cell,
   input  logic [5:0]                       bound_room,
+  output logic [63:0]                      cell_granted,
   output logic [5:0]                       grant,
   output logic [5:0]                       cell_full,
   output logic [5:0]                       move_aside,
@@ -42,7 +43,8 @@ module bank_allocator #(
   // thus keeps a round number and three flags per bank instead of a count per bank. Three
   // rounds are needed because the flags trail the grants by two cycles, and a cell that
   // gets K records in every cycle must still see K free slots.
-  logic [63:0][8:0]        round;
+  logic [63:0][9:0]        rounds_ahead;
+  logic [63:0][7:0]        row;
   logic [63:0][2:0][K-1:0] taken_rounds;
 
   // grants of the cycle before, applied to the rounds in this cycle
@@ -66,19 +68,17 @@ module bank_allocator #(
   // flags hold for this cycle, but for a round that these grants complete.
   logic [63:0][K-1:0]        open_once;
   logic [63:0][K-1:0]        open_twice;
-  logic [63:0]               full;
   logic [63:0]               last_rounds;
-  logic [63:0][7:0]          row_base;
   logic [63:0][K-1:0]        row_carry;
   logic [63:0]               complete;
   logic [63:0][2:0][K-1:0]   taken_after;
 
   always_comb begin
     for (int c = 0; c < 64; c++) begin
-      logic [8:0]         whole_rounds;
       logic [BANK_BITS:0] last_slots;
       logic [BANK_BITS:0] base_bank;
       logic [9:0]         ahead;
+      logic               full;
       logic [K-1:0]       in_last;
       logic [2:0][K-1:0]  slot;
       logic [2:0][K-1:0]  free;
@@ -86,10 +86,11 @@ module bank_allocator #(
       logic [K-1:0]       two;
       logic [K-1:0]       three;
 
-      whole_rounds = 9'(cell_expected[c] / 11'(K));
+      // rounds_ahead counts the whole rounds from the current one, and goes below zero
+      // when the cell is complete
       last_slots = (BANK_BITS+1)'(cell_expected[c] % 11'(K));
       base_bank = (BANK_BITS+1)'(cell_base[c] % 11'(K));
-      ahead = {1'b0, whole_rounds} - {1'b0, round[c]};
+      ahead = rounds_ahead[c];
       for (int j = 0; j < K; j++) begin
         in_last[j] = (BANK_BITS+1)'((j + K - 32'(base_bank)) % K) < last_slots;
         for (int r = 0; r < 3; r++) begin
@@ -106,26 +107,37 @@ module bank_allocator #(
 
       open_once[c] = (some & ~granted[c]) | (two & granted[c]);
       open_twice[c] = (two & ~granted[c]) | (three & granted[c]);
-      full[c] = ahead[9] || (ahead == '0 && last_slots == '0);
+      full = ahead[9] || (ahead == '0 && last_slots == '0);
       last_rounds[c] = ahead[9] || ahead <= (last_slots == '0 ? 10'd3 : 10'd2);
-      row_base[c] = 8'(cell_base[c] / 11'(K)) + round[c][7:0];
 
       // a grant takes the first round with a free slot in its bank, and the round moves
       // on when every slot of it is taken
       taken_after[c][0] = taken_rounds[c][0] | granted[c];
       taken_after[c][1] = taken_rounds[c][1] | (granted[c] & taken_rounds[c][0]);
       taken_after[c][2] = taken_rounds[c][2] | (granted[c] & taken_rounds[c][1]);
-      complete[c] = (taken_after[c][0] | ~slot[0]) == '1 && !full[c];
+      complete[c] = (taken_after[c][0] | ~slot[0]) == '1 && !full;
+
+      // every slot granted once the grants of this cycle are applied
+      cell_granted[c] = full || (last_rounds[c] &&
+                        (taken_after[c][0] | ~slot[0]) == '1 &&
+                        (taken_after[c][1] | ~slot[1]) == '1 &&
+                        (taken_after[c][2] | ~slot[2]) == '1);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
-      if (reset || initialize) begin
-        round[c] <= '0;
+      if (reset) begin
+        rounds_ahead[c] <= '0;
+        row[c] <= '0;
+        taken_rounds[c] <= '0;
+      end else if (initialize) begin
+        rounds_ahead[c] <= 10'(cell_expected[c] / 11'(K));
+        row[c] <= 8'(cell_base[c] / 11'(K));
         taken_rounds[c] <= '0;
       end else if (complete[c]) begin
-        round[c] <= round[c] + 9'd1;
+        rounds_ahead[c] <= rounds_ahead[c] - 10'd1;
+        row[c] <= row[c] + 8'd1;
         taken_rounds[c] <= {K'(0), taken_after[c][2], taken_after[c][1]};
       end else begin
         taken_rounds[c] <= taken_after[c];
@@ -143,7 +155,7 @@ module bank_allocator #(
       carry = 1'b0;
       later = '0;
       for (int c = 0; c < 64; c++) begin
-        base = base | (row_base[c] & {8{bank_cell_select[b][c]}});
+        base = base | (row[c] & {8{bank_cell_select[b][c]}});
         carry = carry | (row_carry[c][b % K] & bank_cell_select[b][c]);
         later = later | ({taken_rounds[c][1][b % K], taken_rounds[c][0][b % K]} & {2{bank_cell_select[b][c]}});
       end
@@ -155,7 +167,6 @@ module bank_allocator #(
   // so that the grant starts from flops
   logic [5:0][1:0][K-1:0] look_once;
   logic [5:0][1:0][K-1:0] look_twice;
-  logic [5:0][1:0]        look_full;
   logic [5:0][1:0]        look_last;
 
   always_ff @(posedge clk) begin
@@ -164,22 +175,18 @@ module bank_allocator #(
         logic [63:0]  select;
         logic [K-1:0] once;
         logic [K-1:0] twice;
-        logic         is_full;
         logic         is_last;
         select = moorea_pkg::cell_select(next_cell[port][head]);
         once = '0;
         twice = '0;
-        is_full = 1'b0;
         is_last = 1'b0;
         for (int c = 0; c < 64; c++) begin
           once = once | (open_once[c] & {K{select[c]}});
           twice = twice | (open_twice[c] & {K{select[c]}});
-          is_full = is_full | (full[c] & select[c]);
           is_last = is_last | (last_rounds[c] & select[c]);
         end
         look_once[port][head] <= once;
         look_twice[port][head] <= twice;
-        look_full[port][head] <= is_full;
         look_last[port][head] <= is_last;
       end
     end
@@ -197,8 +204,11 @@ module bank_allocator #(
       logic [K-1:0] twice;
       once = look_once[port][taken[port]];
       twice = look_twice[port][taken[port]];
-      cell_full[port] = look_full[port][taken[port]];
       last_head[port] = look_last[port][taken[port]];
+
+      // with no free slot in its last rounds the cell is complete once the grants in
+      // flight are written, so the head holds a surplus record
+      cell_full[port] = last_head[port] && once == '0;
       for (int j = 0; j < K; j++) begin
         logic pending;
         pending = (bank_granted[j] && bank_cell[j] == head_cell[port]) ||

@@ -1,70 +1,38 @@
-module completion_tracker #(
-  parameter int NUM_BANKS = 8
-) (
-  input  logic                      clk,
-  input  logic                      reset,
-  input  logic                      step_activate,
-  input  logic [NUM_BANKS-1:0]      bank_write,
-  input  logic [NUM_BANKS-1:0][5:0] bank_write_cell,
-  input  logic [63:0][10:0]         cell_expected,
-  output logic [63:0]               cell_complete
+module completion_tracker (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              step_activate,
+  input  logic              initialize,
+  input  logic [63:0][10:0] cell_expected,
+  input  logic [63:0]       cell_granted,
+  output logic [63:0]       cell_complete
 );
 
-  localparam int K = NUM_BANKS / 2;
-  localparam int WRITE_BITS = $clog2(K + 1);
+  // A cell is complete when every slot of it has been granted and the write of the last
+  // grant has happened. The allocator's round state counts the grants, so the flag only
+  // trails it by the two cycles from grant to bank write. In the cycle after activation
+  // the state is still being loaded, and the flag comes from the expected count.
+  logic [63:0] empty;
+  logic [63:0] granted_before;
 
-  logic                         load;
-  logic [63:0][10:0]            remaining;
-  logic [63:0][10:0]            current;
-  logic [63:0][WRITE_BITS-1:0]  writes;
+  always_comb begin
+    for (int c = 0; c < 64; c++) begin
+      empty[c] = cell_expected[c] == '0;
+    end
+  end
 
-  // the active counts change at the activation edge, so they are taken one cycle later
   always_ff @(posedge clk) begin
     if (reset) begin
-      load <= 1'b0;
+      granted_before <= '0;
+      cell_complete <= '0;
     end else begin
-      load <= step_activate;
-    end
-  end
-
-  // writes per cell this cycle. A cell belongs to one region, so at most one of the two
-  // region counts is nonzero and they are merged with an or instead of an adder.
-  logic [NUM_BANKS-1:0][63:0]  hit;
-  logic [63:0][WRITE_BITS-1:0] tower_writes;
-  logic [63:0][WRITE_BITS-1:0] plate_writes;
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      hit[b] = bank_write[b] ? moorea_pkg::cell_select(bank_write_cell[b]) : '0;
-    end
-
-    for (int c = 0; c < 64; c++) begin
-      tower_writes[c] = '0;
-      plate_writes[c] = '0;
-      for (int b = 0; b < K; b++) begin
-        tower_writes[c] = tower_writes[c] + WRITE_BITS'(hit[b][c]);
-        plate_writes[c] = plate_writes[c] + WRITE_BITS'(hit[K + b][c]);
-      end
-      writes[c] = tower_writes[c] | plate_writes[c];
-    end
-  end
-
-  // remaining = expected - received, so the complete flag compares a few low bits
-  // instead of adding and comparing full counts
-  always_comb begin
-    for (int c = 0; c < 64; c++) begin
-      current[c] = load ? cell_expected[c] : remaining[c];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 64; c++) begin
-      if (reset) begin
-        remaining[c] <= '0;
-        cell_complete[c] <= 1'b0;
+      granted_before <= initialize ? empty : cell_granted;
+      if (step_activate) begin
+        cell_complete <= '0;
+      end else if (initialize) begin
+        cell_complete <= empty;
       end else begin
-        remaining[c] <= current[c] - 11'(writes[c]);
-        cell_complete[c] <= !step_activate && current[c] == 11'(writes[c]);
+        cell_complete <= granted_before;
       end
     end
   end

@@ -17,8 +17,8 @@ module import_crossbar #(
   output logic [NUM_BANKS-1:0]        bank_write,
   output logic [NUM_BANKS-1:0][7:0]   bank_write_row,
   output logic [NUM_BANKS-1:0][127:0] bank_write_data,
-  output logic [NUM_BANKS-1:0][5:0]   bank_write_cell,
-  output logic [NUM_BANKS-1:0]        bank_write_next
+  output logic [NUM_BANKS-1:0]        bank_write_next,
+  output logic [63:0]                 cell_complete
 );
 
   logic [5:0]                 half_valid;
@@ -228,6 +228,7 @@ module import_crossbar #(
   end
 
   // slot allocation
+  logic [63:0]                cell_granted;
   logic [NUM_BANKS-1:0]       bank_granted;
   logic [NUM_BANKS-1:0]       bank_announce;
   logic [NUM_BANKS-1:0][5:0]  bank_port;
@@ -255,6 +256,7 @@ module import_crossbar #(
     .bound_bank       (bound_bank),
     .bound_cell       (bound_cell),
     .bound_room       (bound_room),
+    .cell_granted     (cell_granted),
     .grant            (grant),
     .cell_full        (cell_full),
     .move_aside       (move_aside),
@@ -267,6 +269,17 @@ module import_crossbar #(
     .bank_bound       (bank_bound),
     .bank_cell        (bank_cell),
     .bank_row         (bank_row)
+  );
+
+  // completion
+  completion_tracker u_completion_tracker (
+    .clk           (clk),
+    .reset         (reset),
+    .step_activate (step_activate),
+    .initialize    (initialize),
+    .cell_expected (cell_expected),
+    .cell_granted  (cell_granted),
+    .cell_complete (cell_complete)
   );
 
   // granted records, held for the write stage
@@ -330,7 +343,6 @@ module import_crossbar #(
   always_ff @(posedge clk) begin
     bank_write_row <= bank_row;
     bank_write_data <= select_data;
-    bank_write_cell <= bank_cell;
   end
 
 endmodule

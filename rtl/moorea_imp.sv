@@ -265,11 +265,11 @@ module moorea_imp #(
   logic [NUM_BANKS-1:0]        bank_write;
   logic [NUM_BANKS-1:0][7:0]   bank_write_row;
   logic [NUM_BANKS-1:0][127:0] bank_write_data;
-  logic [NUM_BANKS-1:0][5:0]   bank_write_cell;
   logic [NUM_BANKS-1:0]        bank_write_next;
   logic [NUM_BANKS-1:0]        bank_read;
   logic [NUM_BANKS-1:0][7:0]   bank_read_row;
   logic [NUM_BANKS-1:0][127:0] bank_read_data;
+  logic [63:0]                 cell_complete;
 
   import_crossbar #(.NUM_BANKS(NUM_BANKS)) u_import_crossbar (
     .clk             (core_clock),
@@ -288,8 +288,8 @@ module moorea_imp #(
     .bank_write      (bank_write),
     .bank_write_row  (bank_write_row),
     .bank_write_data (bank_write_data),
-    .bank_write_cell (bank_write_cell),
-    .bank_write_next (bank_write_next)
+    .bank_write_next (bank_write_next),
+    .cell_complete   (cell_complete)
   );
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
@@ -304,19 +304,7 @@ module moorea_imp #(
     );
   end
 
-  // completion and pair sweep
-  logic [63:0] cell_complete;
-
-  completion_tracker #(.NUM_BANKS(NUM_BANKS)) u_completion_tracker (
-    .clk             (core_clock),
-    .reset           (core_reset),
-    .step_activate   (step_activate),
-    .bank_write      (bank_write),
-    .bank_write_cell (bank_write_cell),
-    .cell_expected   (cell_expected),
-    .cell_complete   (cell_complete)
-  );
-
+  // pair sweep
   pair_scheduler #(.NUM_BANKS(NUM_BANKS)) u_pair_scheduler (
     .clk              (core_clock),
     .reset            (core_reset),
