@@ -130,9 +130,10 @@ A lane word is transferred at a rising edge of ``rx_clk_N`` at which ``rx_valid_
 port N/2. Lane 2p is the port's lane A and lane 2p+1 its lane B. The two lanes of a
 port carry one sender's clock and have one frequency. Their phases are free.
 
-The PHY may insert at most three consecutive idle edges (``rx_valid_N`` = 0) on a lane,
-and only at the same word on both lanes of a port. A longer or unmatched gap can make
-an aligned port restart (see Port deskew), which costs a packet.
+The PHY may insert idle edges (``rx_valid_N`` = 0), at the same word on both lanes of a
+port. A lane may go at most two consecutive edges without a word for its buffer, idle
+edges and the dropped skip word counted alike. A longer or unmatched gap can make an
+aligned port restart (see Port deskew), which costs a packet.
 
 Scrambling
 ----------
@@ -583,8 +584,8 @@ after the rest of the core.
        kept. The other lane of the port is not reset, but it is not read while the
        port is in reset, and if its buffer fills it unlocks. The reset lane locks at
        the second marker that it receives after the reset, and the port realigns at
-       the third, at least 4,097 words after the reset. The payload after that marker
-       is carried.
+       the third at the latest, or at the second when the reset outlasts the other
+       lane's buffer. The payload after the third marker is carried.
      - 4 cycles of ``rx_clk_N`` and 4 of ``core_clk``
    * - ``core_rst_n``
      - Everything is cleared: every lane's rx side and read side, every port, FIFO and
