@@ -2067,6 +2067,19 @@ module moorea_imp_tb;
     slot_t late;
     int probes [$];
     packet_t unused;
+    packet_t packet;
+    int pending [$];
+    int target;
+    int actual;
+    int span;
+    int attempts;
+    int completing_probe;
+    int late_probe;
+    int late_probes [$];
+    longint start;
+    longint late_start;
+    longint done_rise;
+    longint limit;
 
     watchdog_cycles = 30000;
     apply_reset(1, '1, 16);
@@ -2170,6 +2183,137 @@ module moorea_imp_tb;
       atoms.push_back(new_atom(9));
       sender[0].send_packet(atom_packet(0, atoms, 0));
       wait_step_done(3000, "step after the misplaced record");
+    end
+
+    // against the barrier rule, port 0, in the mask, sends an atom of cell 3 right behind
+    // its commit; the atom waits behind the commit and the next step must store its own
+    // cell 3 atom instead
+    if (case_selected("behind_commit")) begin
+      set_grid(4, 4, 2);
+      port_mask = 6'b000001;
+      for (int cell_id = 0; cell_id < 5; cell_id++) cell_count[cell_id] = 1;
+      open_step(0, 6'b000001, "step before the record behind the commit");
+      atoms.delete();
+      for (int cell_id = 0; cell_id < 5; cell_id++) atoms.push_back(new_atom(cell_id));
+      sender[0].send_packet(atom_packet(0, atoms, 0));
+      wait_step_done(3000, "step before the record behind the commit");
+
+      late = place_atom(3, POISON_INDEX + next_poison);
+      next_poison = (next_poison + 1) % 16'h4000;
+      model.late_atom(late);
+      send_commits(6'b000001);
+      atoms.delete();
+      atoms.push_back(late);
+      sender[0].send_packet(sender[0].make_packet(atoms, probes));
+      wait_senders(6'b000001, 100);
+      pulse_step_start(1);
+      wait_activation(100, "step after the record behind the commit");
+      atoms.delete();
+      for (int cell_id = 0; cell_id < 5; cell_id++) atoms.push_back(new_atom(cell_id));
+      sender[0].send_packet(atom_packet(0, atoms, 0));
+      wait_step_done(3000, "step after the record behind the commit");
+    end
+
+    // a surplus atom of cell 3 on port 3, outside the mask, is still on its way to its fifo
+    // when the next step starts; step_start comes in the cycle in which region_done rises,
+    // and the last word of the surplus packet is sampled in every cycle from 20 cycles
+    // before that rise to the cycle before region_done falls, one step each, with the atom
+    // in the first slot of its packet and then in the last. A word pulled in cycle c is
+    // sampled at the edge that ends cycle c.
+    if (case_selected("in_transport")) begin
+      set_grid(4, 4, 2);
+      port_mask = 6'b000001;
+      for (int cell_id = 0; cell_id < 5; cell_id++) cell_count[cell_id] = 1;
+      open_step(0, 6'b000001, "first step of the in_transport sweep");
+      span = 31;
+      for (int last_slot = 0; last_slot < 2 && errors == 0; last_slot++) begin
+        pending.delete();
+        for (int offset = -20; offset < START_TO_FALL_CYCLES; offset++) pending.push_back(offset);
+        attempts = 0;
+        while (pending.size() != 0 && attempts < 2 * (20 + START_TO_FALL_CYCLES) && errors == 0) begin
+          attempts++;
+          target = pending[0];
+
+          // port 0 sends the atoms of cells 0 to 3, then its commit for the next step
+          atoms.delete();
+          for (int cell_id = 0; cell_id < 4; cell_id++) atoms.push_back(new_atom(cell_id));
+          sender[0].send_packet(atom_packet(0, atoms, 0));
+          sender[0].send_commit(0);
+          wait_senders(6'b000001, 0);
+
+          // port 1's atom of plate cell 4 completes the step; a packet starts at an even
+          // frame position, and its last word is pulled 15 cycles after its first
+          @(posedge bench_clk);
+          #(period_ns / 4.0);
+          start = cycle + 4 + (sender[1].position + 4) % 2;
+          atoms.delete();
+          atoms.push_back(new_atom(4));
+          packet = atom_packet(1, atoms, 0);
+          completing_probe = take_probe();
+          packet.probe[PACKET_SLOTS - 1] = completing_probe;
+          packet.start_cycle = start;
+          sender[1].send_packet(packet);
+
+          // the surplus packet is placed by the span of the step before, and one idle edge
+          // on both lanes of port 3 moves its frame by a word when the parity is wrong
+          late_start = start + span + target;
+          if ((sender[3].position + late_start - cycle) % 2 != 0) begin
+            lane_hold[6] = 1;
+            lane_hold[7] = 1;
+            @(posedge bench_clk);
+            #(period_ns / 4.0);
+            lane_hold[6] = 0;
+            lane_hold[7] = 0;
+          end
+          late = place_atom(3, POISON_INDEX + next_poison);
+          next_poison = (next_poison + 1) % 16'h4000;
+          model.late_atom(late);
+          atoms.delete();
+          repeat (last_slot * (PACKET_SLOTS - 1)) atoms.push_back(idle_slot());
+          atoms.push_back(late);
+          late_probe = take_probe();
+          late_probes.delete();
+          packet = sender[3].make_packet(atoms, late_probes);
+          packet.probe[PACKET_SLOTS - 1] = late_probe;
+          packet.start_cycle = late_start;
+          sender[3].send_packet(packet);
+
+          limit = cycle + 300;
+          do begin
+            @(posedge bench_clk);
+            #(period_ns / 4.0);
+          end while (region_done !== 1'b1 && cycle < limit);
+          if (region_done !== 1'b1) begin
+            fail("a step of the in_transport sweep does not end");
+            break;
+          end
+          done_rise = cycle;
+          activation_allowed = 1;
+          fall_due = done_rise + START_TO_FALL_CYCLES;
+          step_start = 1;
+          @(posedge bench_clk);
+          #(period_ns / 4.0);
+          step_start = 0;
+          wait_activation(100, "step after a surplus record in transport");
+
+          actual = int'(sender[3].probe_last[late_probe] - done_rise);
+          span = int'(done_rise - sender[1].probe_last[completing_probe]);
+          foreach (pending[index])
+            if (pending[index] == actual) begin
+              pending.delete(index);
+              break;
+            end
+        end
+        if (errors == 0 && pending.size() != 0)
+          fail($sformatf("in_transport sweep has no step with the surplus packet sampled %0d cycles after the rise of region_done",
+                         pending[0]));
+      end
+
+      // port 0 sends the last step's five atoms
+      atoms.delete();
+      for (int cell_id = 0; cell_id < 5; cell_id++) atoms.push_back(new_atom(cell_id));
+      sender[0].send_packet(atom_packet(0, atoms, 0));
+      wait_step_done(3000, "last step of the in_transport sweep");
     end
     stop_links();
   endtask

@@ -20,11 +20,12 @@ package moorea_link_pkg;
   typedef logic [127:0] slot_t;
 
   typedef struct {
-    slot_t slot [PACKET_SLOTS];
-    slot_t error_mask [PACKET_SLOTS];
-    int    probe [PACKET_SLOTS];
-    bit    is_config;
-    int    cut_slots;
+    slot_t  slot [PACKET_SLOTS];
+    slot_t  error_mask [PACKET_SLOTS];
+    int     probe [PACKET_SLOTS];
+    bit     is_config;
+    int     cut_slots;
+    longint start_cycle;
   } packet_t;
 
   typedef struct {
@@ -238,6 +239,7 @@ package moorea_link_pkg;
     int          config_since_commit;
     int          packets_sent;
     int          slots_sent;
+    longint      now;
 
     longint      probe_first [int];
     longint      probe_last [int];
@@ -254,6 +256,7 @@ package moorea_link_pkg;
       config_since_commit = 0;
       packets_sent = 0;
       slots_sent = 0;
+      now = 0;
       markers_sent = '{0, 0};
       words_sent = '{0, 0};
       frames_started = 0;
@@ -316,6 +319,7 @@ package moorea_link_pkg;
       end
       packet.is_config = packet.slot[0][127:126] == KIND_CONFIG;
       packet.cut_slots = 0;
+      packet.start_cycle = 0;
       seal(packet);
       return packet;
     endfunction
@@ -341,10 +345,12 @@ package moorea_link_pkg;
 
     // a packet with cut_slots set starts exactly that many slots before a marker pair whose
     // lane a sequence is corrupted, and the frame behind that marker carries idle slots only,
-    // so the packet's tail follows the next marker pair
+    // so the packet's tail follows the next marker pair. A packet with start_cycle set begins
+    // at the first slot whose first word is pulled in or after that cycle.
     function void next_slot();
       if (!in_packet && packets.size() != 0 && int'(frame_sequence) != idle_sequence &&
-          (packets[0].cut_slots == 0 || packets[0].cut_slots == slots_to_marker())) begin
+          (packets[0].cut_slots == 0 || packets[0].cut_slots == slots_to_marker()) &&
+          packets[0].start_cycle <= now) begin
         current = packets.pop_front();
         in_packet = 1;
         packet_slot = 0;
@@ -409,6 +415,7 @@ package moorea_link_pkg;
     // next line word of one lane, already scrambled
     function logic [31:0] pull(int lane, longint cycle);
       lane_word_t entry;
+      now = cycle;
       if (lane == 0) begin
         if (queue_a.size() == 0) next_port_word();
         entry = queue_a.pop_front();
