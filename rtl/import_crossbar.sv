@@ -11,7 +11,6 @@ module import_crossbar #(
   input  logic                        step_running,
   input  logic                        step_activate,
   input  logic                        expected_parity,
-  input  logic [6:0]                  tower_cells,
   output logic [5:0]                  port_committed,
   input  logic [63:0][10:0]           cell_expected,
   input  logic [63:0][10:0]           cell_base,
@@ -29,7 +28,7 @@ module import_crossbar #(
   logic [5:0]                 half_rewind;
   logic [5:0]                 head_valid;
   logic [5:0]                 head_commit;
-  logic [5:0]                 head_misplaced;
+  logic [5:0]                 head_stale;
   logic [5:0]                 head_parity;
   logic [5:0]                 head_count_ok;
   logic [5:0]                 head_region;
@@ -66,9 +65,9 @@ module import_crossbar #(
       .half_commit      (half_commit[port]),
       .half_rewind      (half_rewind[port]),
       .pop              (pop[port]),
-      .tower_cells      (tower_cells),
+      .step_activate    (step_activate),
       .head_valid       (head_valid[port]),
-      .head_misplaced   (head_misplaced[port]),
+      .head_stale       (head_stale[port]),
       .head_commit      (head_commit[port]),
       .head_parity      (head_parity[port]),
       .head_count_ok    (head_count_ok[port]),
@@ -114,10 +113,10 @@ module import_crossbar #(
   end
 
   // atoms at the fifo heads
-  // An atom that reaches the head while no step runs is a surplus of the step that ended,
-  // because the atoms of the next step follow its barrier. It is dropped, so that it can
-  // neither hold a commit back nor enter the next step. So is an atom whose region no
-  // longer matches its cell.
+  // An atom that reaches the head while no step runs, or that arrived before the last
+  // activation, belongs to no running step, because the atoms of a step follow its
+  // barrier. It is dropped, so that it can neither hold a commit back nor enter the
+  // next step.
   logic [5:0] head_atom;
   logic [5:0] stale;
   logic [5:0] move_aside;
@@ -127,8 +126,8 @@ module import_crossbar #(
   logic [5:0] cell_full;
 
   assign head_atom = head_valid & ~head_commit;
-  assign stale = head_atom & ({6{!step_running}} | head_misplaced);
-  assign candidate = head_atom & ~head_misplaced & {6{allocating}};
+  assign stale = head_atom & ({6{!step_running}} | head_stale);
+  assign candidate = head_atom & ~head_stale & {6{allocating}};
   assign pop = grant | stale | (candidate & cell_full) | move_aside | commit_refused | (commit_valid & {6{step_activate}});
 
   // a head that asked for a bank and stays for the next cycle

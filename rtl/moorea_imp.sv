@@ -282,7 +282,6 @@ module moorea_imp #(
     .step_running    (~region_done),
     .step_activate   (step_activate),
     .expected_parity (expected_parity),
-    .tower_cells     (active_config.tower_cells),
     .port_committed  (port_committed),
     .cell_expected   (cell_expected),
     .cell_base       (cell_base),

@@ -8,10 +8,10 @@ module record_fifo (
   input  logic             half_commit,
   input  logic             half_rewind,
   input  logic             pop,
-  input  logic [6:0]       tower_cells,
+  input  logic             step_activate,
   output logic             head_valid,
-  output logic             head_misplaced,
-    output logic             head_commit,
+  output logic             head_stale,
+  output logic             head_commit,
   output logic             head_parity,
   output logic             head_count_ok,
   output logic             head_region,
@@ -39,6 +39,9 @@ module record_fifo (
   logic               void_packet;
   logic [15:0]        entry_write;
   logic [128:0]       write_entry;
+  logic [15:0]        entry_stale;
+  logic [3:0]         stale_window;
+  logic               write_stale;
   logic [15:0][9:0]   entry_control;
   logic [9:0]         current_control;
   logic [9:0]         following_control;
@@ -86,6 +89,36 @@ module record_fifo (
     end
 
     assign entry[index] = value;
+  end
+
+  // stale marks
+  // Activation marks every entry stale, and a record written in the activation cycle or
+  // in the 15 cycles after it is written stale. A record whose last lane word was sampled
+  // in the activation cycle is written here at most 15 cycles later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_window <= '0;
+    end else if (step_activate) begin
+      stale_window <= 4'd15;
+    end else if (stale_window != '0) begin
+      stale_window <= stale_window - 4'd1;
+    end
+  end
+
+  assign write_stale = step_activate || stale_window != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_stale <= '0;
+    end else if (step_activate) begin
+      entry_stale <= '1;
+    end else begin
+      for (int index = 0; index < 16; index++) begin
+        if (entry_write[index]) begin
+          entry_stale[index] <= write_stale;
+        end
+      end
+    end
   end
 
   // packet strobes, the overflowed packet is voided by its own commit
@@ -168,19 +201,14 @@ module record_fifo (
     end
   end
 
-  // an atom classified under the registers of an earlier step may name a cell of the other
-  // region now, and would then take another cell's slot
-  logic current_misplaced;
-  logic following_misplaced;
-
-  assign current_misplaced = current_control[8] != ({1'b0, current_control[7:2]} >= tower_cells);
-  assign following_misplaced = following_control[8] != ({1'b0, following_control[7:2]} >= tower_cells);
-
+  // the head after activation is stale whichever entry it is
   always_ff @(posedge clk) begin
-    if (pop) begin
-      head_misplaced <= following_misplaced;
+    if (step_activate) begin
+      head_stale <= 1'b1;
+    end else if (pop) begin
+      head_stale <= |(entry_stale & read_select_next);
     end else begin
-      head_misplaced <= current_misplaced;
+      head_stale <= |(entry_stale & read_select);
     end
   end
 

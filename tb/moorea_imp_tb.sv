@@ -1448,10 +1448,7 @@ module moorea_imp_tb;
 
   task automatic test_steps();
     packet_t unused;
-    packet_t packet;
     slot_t slots [$];
-    slot_t early [$];
-    packet_t again [$];
     int probes [$];
     logic [7:0] address [$];
     logic [31:0] value [$];
@@ -1616,29 +1613,29 @@ module moorea_imp_tb;
     wait_step_done(3000, "step after the ignored pulse");
 
     // port 2 breaks the barrier rule with 28 records right behind its commit, so its record
-    // fifo fills inside the third packet; the first packet must be stored, and every later
-    // one whole or not at all, which the copies sent after the barrier show
+    // fifo fills inside the third packet; none of them may be stored, and the atoms sent
+    // after the barrier must fill the step through the fifo that overflowed
     for (int cell_id = 0; cell_id < 16; cell_id++) cell_count[cell_id] = 0;
     cell_count[3] = 4;
     for (int cell_id = 12; cell_id < 15; cell_id++) cell_count[cell_id] = 8;
     void'(send_config(0, -1, unused));
     send_commits(6'h3F);
-    early.delete();
     foreach (cell_count[cell_id])
       if (cell_count[cell_id] != 0) begin
         slots.delete();
-        repeat (cell_count[cell_id]) slots.push_back(new_atom(cell_id));
-        foreach (slots[index]) early.push_back(slots[index]);
-        packet = sender[2].make_packet(slots, probes);
-        sender[2].send_packet(packet);
-        if (cell_id != 3) again.push_back(packet);
+        repeat (cell_count[cell_id]) begin
+          slots.push_back(place_atom(cell_id, POISON_INDEX + next_poison));
+          next_poison = (next_poison + 1) % 16'h4000;
+          model.late_atom(slots[slots.size() - 1]);
+        end
+        sender[2].send_packet(sender[2].make_packet(slots, probes));
       end
     while (sender[2].busy()) @(negedge bench_clk);
     wait_cycles(200);
     pulse_step_start(0);
     wait_activation(1000, "step behind an overflowed fifo");
-    foreach (early[index]) void'(model.expect_atom(2, early[index]));
-    foreach (again[index]) sender[2].send_packet(again[index]);
+    foreach (cell_count[cell_id])
+      if (cell_count[cell_id] != 0) sender[2].send_packet(cell_packet(2, cell_id, cell_count[cell_id], 0));
     wait_step_done(3000, "step behind an overflowed fifo");
 
     // between 390 and 435 configuration packets before every commit, so that the count in
