@@ -241,7 +241,6 @@ capacity, steps, backpressure, full_load and late_records.
        region.
      - high
      - A bound head asks for its bank once and then waits in a 4-entry bound queue of
-       its port, whose heads take their banks ahead of FIFO heads. An atom whose region
-       bit disagrees with its cell under the active tower cell count is dropped at the
-       FIFO head.
-     - full_load (one_bank, last_atoms), late_records (misplaced)
+       its port, whose heads take their banks ahead of FIFO heads. An atom that arrived
+       before the activation of the running step is dropped at the FIFO head.
+     - full_load (one_bank, last_atoms), late_records (misplaced, behind_commit)

@@ -449,6 +449,14 @@ registers, every received count and the scheduler's sets are cleared, the expect
 parity toggles, the valid commits at the heads of all ports (in the mask or not) are
 removed and ``region_done`` falls.
 
+Let F be the cycle in which ``region_done`` falls (the first cycle in which it is 0).
+An atom record whose last lane word is sampled in cycle F - 1 or earlier is never
+stored in the step that starts there. It is dropped when it reaches its FIFO head. A
+record sampled in cycle F + 1 or later is stored as usual, and one sampled in cycle F
+may be dropped. A lane word counts as sampled in the ``core_clk``
+cycle that contains the ``rx_clk_N`` edge that transfers it, and an edge that
+coincides with a rising ``core_clk`` edge counts in the cycle that this edge ends.
+
 A sender must keep these rules:
 
 1. Configure the step with configuration packets, then send a data packet with the
@@ -458,8 +466,9 @@ A sender must keep these rules:
    with the same parity.
 2. Send only idle slots between its commit and the fall of ``region_done``, which is
    the machine-wide barrier of the step.
-3. After the barrier, send the step's atoms. Configuration for the next step may follow
-   them on the same port.
+3. After the barrier, send the step's atoms, the last lane word of the first record
+   sampled in cycle F + 1 or later. Configuration for the next step may follow them on
+   the same port.
 
 A sender that broke rule 2 by more than 32 cycles of full-rate data would overflow the
 16-slot record FIFO. A packet that finds the FIFO full is discarded whole.
@@ -549,13 +558,13 @@ Requests that meet
        counted.
    * - a record that reaches a FIFO head while no step runs
      - Dropped, neither written nor counted, so it never holds back a commit behind
-       it. This covers a surplus record that arrives after its step has ended and a
-       record that a sender sent before the barrier against rule 3. Records still
-       waiting in the bound queues when the step ends are dropped too.
-   * - a record sent before the barrier behind its port's valid commit
-     - Waits behind the commit. It is stored in the next step, in the cell that the
-       registers active at its arrival give it, unless that cell lies in the other
-       region under the next step's tower_cells, in which case it is dropped.
+       it. This covers a surplus record that arrives after its step has ended. Records
+       still waiting in the bound queues when the step ends are dropped too.
+   * - a record sampled before the barrier that reaches its FIFO head after
+       activation
+     - Dropped, neither written nor counted (see Steps). This covers a surplus record
+       still on its way to its FIFO at activation and a record sent behind its port's
+       valid commit against rule 2.
 
 Resets
 ======

@@ -155,10 +155,11 @@ rule a neighbor that started more than 32 cycles ahead of this node would overfl
 the 16-slot record FIFO behind its commit, and because links cannot be stalled the lost
 records would hang the step. An atom record that reaches its FIFO head while no step
 runs is dropped, so a surplus record that arrives after its step has ended can neither
-hold back the commit behind it nor enter the next step. ``step_start`` is ignored while
-a step is running. A step
-that can never finish (for example one that lost a record) is left by reset. There is
-no status port.
+hold back the commit behind it nor enter the next step. A record that arrived before an
+activation and reaches its head after it is dropped too (see Crossbar allocation and
+banks), so no record sent before the barrier is stored in the next step.
+``step_start`` is ignored while a step is running. A step that can never finish (for
+example one that lost a record) is left by reset. There is no status port.
 
 Crossbar allocation and banks
 =============================
@@ -200,10 +201,19 @@ head is dropped like any record of a complete cell. The bound queues belong to t
 running step, so activation empties them, and a bound record that is still waiting when
 no step runs is dropped.
 
-An atom that reaches its FIFO head with a region bit that disagrees with its cell index
-under the active tower cell count is dropped as well. Only an atom classified under an
-earlier step's registers can do this, because it was sent behind its commit against
-the barrier rule, and it would otherwise take a slot of the other region.
+Each record FIFO entry carries a stale bit. Activation sets the bit in every entry, and
+a record written in the activation cycle or in the 15 cycles after it is written with
+the bit set. An atom at the head whose bit is set is dropped like one that reaches the
+head while no step runs, and commits ignore the bit. A record that arrived before the
+activation, whether it waited behind its port's commit or was still in a lane buffer,
+the deskew, the classifier or the transport, thus never reaches the allocator, and no
+record classified under an earlier step's registers takes a slot. The window covers the
+time from the core cycle in which a record's last lane word is sampled at the pins to
+its FIFO write, which is 14 to 15 cycles in simulation over every lane phase, at +100
+and -100 ppm and with 16 words of lane skew. A record sampled in the activation cycle,
+the last before ``region_done`` falls, is therefore written stale. One sampled in the
+cycle of the fall may be written stale too, so senders start a step's records one cycle
+later (ports manual, Steps, rule 3).
 
 A region takes K writes per cycle, and six ports at full link load bring at most three
 records per cycle into one region. Because a record may take any bank in which its cell
@@ -880,8 +890,11 @@ plate atom pair of the configured cells exactly once. Its runs are listed below.
        and regions filled to 1,024 atoms by cells of random counts, over many steps
    * - late_records
      - a surplus record that arrives after its step has ended, at a port in the mask
-       and at a port outside it, and an atom sent behind its commit whose cell changes
-       region in the next step
+       and at a port outside it, a surplus record still on its way to its FIFO at
+       activation, sampled in every cycle from 20 cycles before the rise of
+       ``region_done`` to the last cycle before its fall, and atoms sent behind their
+       commit, one of them classified into the other region under the next step's
+       registers
 
 .. list-table::
    :header-rows: 1
