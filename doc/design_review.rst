@@ -241,10 +241,9 @@ capacity, steps, backpressure, full_load and late_records.
        region.
      - high
      - A bound head asks for its bank once and then waits in a 4-entry bound queue of
-       its port, whose heads take their banks ahead of FIFO heads. An atom whose region
-       bit disagrees with its cell under the active tower cell count is dropped at the
-       FIFO head.
-     - full_load (one_bank, last_atoms), late_records (misplaced)
+       its port, whose heads take their banks ahead of FIFO heads. An atom that arrived
+       before the activation of the running step is dropped at the FIFO head.
+     - full_load (one_bank, last_atoms), late_records (misplaced, behind_commit)
    * - T8
      - A review of the layout of the fixes of T3 and T7 (runs r22 and r23) found that
        the allocator's count and next row per cell and bank (4,864 flops with their
@@ -259,3 +258,16 @@ capacity, steps, backpressure, full_load and late_records.
        where the flags cover every slot left.
      - full_load (every case, two seeds), capacity (one cell from six ports),
        workload; synthesis and placement of run r24
+   * - T9
+     - A surplus record that arrived in the last cycles of a step, while it was still
+       in the lane buffer, the deskew, the classifier, the transport or its FIFO when
+       the next step was activated, reached its FIFO head while that step ran and was
+       stored in it with the cell that the earlier registers gave it, so the step's own
+       atom of that cell was dropped as surplus. Records sent behind a valid commit
+       against the barrier rule were stored as well.
+     - high
+     - Every FIFO entry has a stale bit, set at activation and for records written in
+       the 15 cycles after it, and an atom whose bit is set is dropped at the head. The
+       first record of a step may be sampled one cycle after ``region_done`` falls at
+       the earliest.
+     - late_records (in_transport, behind_commit), steps

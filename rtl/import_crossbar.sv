@@ -111,22 +111,23 @@ module import_crossbar #(
     end
   end
 
-  // records written into a fifo up to STALE_CYCLES after an activation arrived before it
-  localparam int STALE_CYCLES = 12;
-
-  logic [3:0] since_activation;
+  // stale marks
+  // Activation marks every fifo entry stale, and a record written in the activation cycle
+  // or in the 15 cycles after it is written stale. A record whose last lane word was
+  // sampled in the activation cycle is written at most 15 cycles later.
+  logic [3:0] stale_window;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      since_activation <= '0;
+      stale_window <= '0;
     end else if (step_activate) begin
-      since_activation <= 4'(STALE_CYCLES);
-    end else if (since_activation != '0) begin
-      since_activation <= since_activation - 4'd1;
+      stale_window <= 4'd15;
+    end else if (stale_window != '0) begin
+      stale_window <= stale_window - 4'd1;
     end
   end
 
-  assign mark_stale = step_activate || since_activation != '0;
+  assign mark_stale = step_activate || stale_window != '0;
 
   // step control
   // The slot state is loaded from the active bases, which change at the activation edge,

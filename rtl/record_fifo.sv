@@ -127,7 +127,9 @@ module record_fifo (
   // records that arrived before an activation belong to the step that it ended
   always_ff @(posedge clk) begin
     for (int index = 0; index < 16; index++) begin
-      if (entry_write[index]) begin
+      if (reset) begin
+        stale[index] <= 1'b0;
+      end else if (entry_write[index]) begin
         stale[index] <= mark_stale;
       end else if (step_activate) begin
         stale[index] <= 1'b1;
@@ -198,7 +200,7 @@ module record_fifo (
   always_ff @(posedge clk) begin
     for (int head = 0; head < 2; head++) begin
       {head_commit[head], head_region[head], head_cell[head], head_count_ok[head], head_parity[head]} <= next_control[head];
-      head_stale[head] <= next_stale[head];
+      head_stale[head] <= next_stale[head] || step_activate;
     end
   end
 
