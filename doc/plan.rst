@@ -211,8 +211,10 @@ asks for the bank once. If a bound queue head already holds that bank, or the he
 waited a cycle, it moves into its port's bound queue of 4 entries instead, so that the
 records behind it go on to the other banks. Each bank first serves the bound queue heads
 that hold it, in the same rank order, and a FIFO head never chooses a bank that a bound
-queue head holds. A bound record whose bank has no free slot when it reaches the queue
-head is dropped like any record of a complete cell. The bound queues belong to the
+queue head holds. A granted bound record leaves its queue in the cycle after the
+grant, so a queue delivers at most one record every 2 cycles. A bound record whose bank
+has no free slot when it reaches the queue head is dropped like any record of a
+complete cell. The bound queues belong to the
 running step, so activation empties them, and a bound record that is still waiting when
 no step runs is dropped. Before its last three rounds, a cell with free slots in one
 bank only has that bank's slot left in its current round, and the round moves on as
@@ -255,12 +257,12 @@ whole packet.
      - open banks of the entries that can be at the head in cycle 0 looked up and
        registered
    * - 0
-     - head ranked, bank chosen and granted, record held in its port's granted-data
-       register (a bound record that waits moves to its bound queue and is granted
-       from there one or more cycles later)
+     - head ranked, bank chosen and granted (a bound record that waits moves to its
+       bound queue in cycle 1 and is granted from there one or more cycles later)
    * - 1
-     - ``bank_write_next`` high, granted entry leaves the FIFO, row computed from the
-       cell's round and flags, flags updated, data selected
+     - ``bank_write_next`` high, row computed from the cell's round and flags, flags
+       updated, data selected from the FIFO head or bound queue head, where the granted
+       record still is, and the record leaves at the end of the cycle
    * - 2
      - bank write (``we_in`` high at the macro)
 

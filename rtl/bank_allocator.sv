@@ -27,8 +27,8 @@ module bank_allocator #(
   output logic [5:0]                       bound_full,
   output logic [NUM_BANKS-1:0]             bank_granted,
   output logic [NUM_BANKS-1:0]             bank_announce,
-  output logic [NUM_BANKS-1:0][5:0]        bank_port,
-  output logic [NUM_BANKS-1:0]             bank_bound,
+  output logic [NUM_BANKS-1:0][5:0]        bank_fifo_port,
+  output logic [NUM_BANKS-1:0][5:0]        bank_bound_port,
   output logic [NUM_BANKS-1:0][5:0]        bank_cell,
   output logic [NUM_BANKS-1:0][7:0]        bank_row
 );
@@ -390,14 +390,14 @@ module bank_allocator #(
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_granted <= '0;
-      bank_port <= '0;
-      bank_bound <= '0;
+      bank_fifo_port <= '0;
+      bank_bound_port <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         bank_granted[b] <= |winner[b];
-        bank_bound[b] <= |bound_winner[b];
       end
-      bank_port <= winner;
+      bank_fifo_port <= fifo_winner;
+      bank_bound_port <= bound_winner;
     end
   end
 

@@ -25,8 +25,9 @@ module bound_record_queue #(
   logic [DEPTH-1:0][5:0]           cell_index;
   logic [DEPTH-1:0][127:0]         data;
 
-  // room is judged from the registered count, so a pop in the same cycle frees no entry
-  assign room = count != ($clog2(DEPTH)+1)'(DEPTH);
+  // room is judged from the registered count and the push of this cycle, so a pop in the
+  // same cycle frees no entry
+  assign room = count + ($clog2(DEPTH)+1)'(push) < ($clog2(DEPTH)+1)'(DEPTH);
   assign head_valid = count != '0;
 
   always_ff @(posedge clk) begin

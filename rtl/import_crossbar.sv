@@ -77,7 +77,7 @@ module import_crossbar #(
       .head_region   (fifo_region[port]),
       .head_cell     (fifo_cell[port]),
       .next_cell     (next_cell[port]),
-      .taken_data    (head_data[port]),
+      .head_data     (head_data[port]),
       .filling       (filling[port])
     );
   end
@@ -204,9 +204,35 @@ module import_crossbar #(
   logic [5:0]                      bound_room;
   logic [5:0]                      bound_grant;
   logic [5:0]                      bound_full;
-  logic [5:0]                      bound_pop;
 
-  assign bound_pop = bound_grant | bound_full | (bound_valid & {6{!step_running}});
+  // A record that moves aside is pushed in the cycle after the move, when its entry is
+  // still at the fifo head, and a bound record leaves its queue in the cycle after its
+  // grant, so that the write stage reads both where they are.
+  logic [5:0]                 bound_take;
+  logic [5:0]                 bound_taken;
+  logic [5:0]                 bound_ready;
+  logic [5:0]                 push;
+  logic [5:0][NUM_BANKS-1:0]  push_bank;
+  logic [5:0][5:0]            push_cell;
+
+  assign bound_take = bound_grant | bound_full | (bound_ready & {6{!step_running}});
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bound_taken <= '0;
+      push <= '0;
+    end else begin
+      bound_taken <= bound_take & {6{!step_activate}};
+      push <= move_aside;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_bank <= move_bank;
+    push_cell <= head_cell;
+  end
+
+  assign bound_ready = bound_valid & ~bound_taken;
 
   for (genvar port = 0; port < 6; port++) begin : g_bound
     bound_record_queue #(
@@ -215,11 +241,11 @@ module import_crossbar #(
       .clk        (clk),
       .reset      (reset),
       .flush      (step_activate),
-      .push       (move_aside[port]),
-      .push_bank  (move_bank[port]),
-      .push_cell  (head_cell[port]),
+      .push       (push[port]),
+      .push_bank  (push_bank[port]),
+      .push_cell  (push_cell[port]),
       .push_data  (head_data[port]),
-      .pop        (bound_pop[port]),
+      .pop        (bound_taken[port]),
       .room       (bound_room[port]),
       .head_valid (bound_valid[port]),
       .head_bank  (bound_bank[port]),
@@ -232,8 +258,8 @@ module import_crossbar #(
   logic [63:0]                cell_granted;
   logic [NUM_BANKS-1:0]       bank_granted;
   logic [NUM_BANKS-1:0]       bank_announce;
-  logic [NUM_BANKS-1:0][5:0]  bank_port;
-  logic [NUM_BANKS-1:0]       bank_bound;
+  logic [NUM_BANKS-1:0][5:0]  bank_fifo_port;
+  logic [NUM_BANKS-1:0][5:0]  bank_bound_port;
   logic [NUM_BANKS-1:0][5:0]  bank_cell;
   logic [NUM_BANKS-1:0][7:0]  bank_row;
 
@@ -253,7 +279,7 @@ module import_crossbar #(
     .head_region      (head_region),
     .head_cell        (head_cell),
     .next_cell        (next_cell),
-    .bound_valid      (bound_valid),
+    .bound_valid      (bound_ready),
     .bound_bank       (bound_bank),
     .bound_cell       (bound_cell),
     .bound_room       (bound_room),
@@ -266,8 +292,8 @@ module import_crossbar #(
     .bound_full       (bound_full),
     .bank_granted     (bank_granted),
     .bank_announce    (bank_announce),
-    .bank_port        (bank_port),
-    .bank_bound       (bank_bound),
+    .bank_fifo_port   (bank_fifo_port),
+    .bank_bound_port  (bank_bound_port),
     .bank_cell        (bank_cell),
     .bank_row         (bank_row)
   );
@@ -283,50 +309,18 @@ module import_crossbar #(
     .cell_complete (cell_complete)
   );
 
-  // granted records, held for the write stage
-  logic [5:0][127:0] granted_data;
-  logic [5:0][127:0] granted_bound_data;
-
-  for (genvar port = 0; port < 6; port++) begin : g_granted
-    logic         gated_clk;
-    logic         bound_gated_clk;
-    logic [127:0] value;
-    logic [127:0] bound_value;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (grant[port]),
-      .test_enable (1'b0),
-      .gated_clk   (gated_clk)
-    );
-
-    clock_gate u_bound_gate (
-      .clk         (clk),
-      .enable      (bound_grant[port]),
-      .test_enable (1'b0),
-      .gated_clk   (bound_gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      value <= head_data[port];
-    end
-
-    always_ff @(posedge bound_gated_clk) begin
-      bound_value <= bound_data[port];
-    end
-
-    assign granted_data[port] = value;
-    assign granted_bound_data[port] = bound_value;
-  end
-
-  // bank write registers
+  // bank write data
+  // A granted fifo entry stays at its fifo head, and a granted bound record at its
+  // queue head, for the cycle after the grant, so the write stage selects the record
+  // there and no port holds a copy.
   logic [NUM_BANKS-1:0][127:0] select_data;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       select_data[b] = '0;
       for (int port = 0; port < 6; port++) begin
-        select_data[b] = select_data[b] | ((bank_bound[b] ? granted_bound_data[port] : granted_data[port]) & {128{bank_port[b][port]}});
+        select_data[b] = select_data[b] | (head_data[port] & {128{bank_fifo_port[b][port]}}) |
+                         (bound_data[port] & {128{bank_bound_port[b][port]}});
       end
     end
   end

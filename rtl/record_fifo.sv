@@ -18,7 +18,7 @@ module record_fifo (
   output logic [1:0]       head_region,
   output logic [1:0][5:0]  head_cell,
   output logic [1:0][5:0]  next_cell,
-  output logic [127:0]     taken_data,
+  output logic [127:0]     head_data,
   output logic             filling
 );
 
@@ -174,11 +174,11 @@ module record_fifo (
     end
   end
 
-  // data of the entry that the crossbar may take in this cycle
+  // data of the head entry, which the crossbar reads in the cycle after taking it
   always_comb begin
-    taken_data = '0;
+    head_data = '0;
     for (int index = 0; index < 16; index++) begin
-      taken_data = taken_data | (entry[index][127:0] & {128{next_select[0][index]}});
+      head_data = head_data | (entry[index][127:0] & {128{read_select[index]}});
     end
   end
 
