@@ -127,11 +127,9 @@ module bank_allocator #(
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
-      if (reset) begin
-        rounds_ahead[c] <= '0;
-        row[c] <= '0;
-        taken_rounds[c] <= '0;
-      end else if (initialize) begin
+      // the active counts and bases are zero by the third edge of a reset, so a reset
+      // loads the cells like an activation, without a reset term of its own
+      if (reset || initialize) begin
         rounds_ahead[c] <= 10'(cell_expected[c] / 11'(K));
         row[c] <= 8'(cell_base[c] / 11'(K));
         taken_rounds[c] <= '0;
@@ -164,10 +162,11 @@ module bank_allocator #(
   end
 
   // lookup of the two entries that can be at each fifo head in the next cycle, registered
-  // so that the grant starts from flops
+  // so that the grant starts from flops; the last-rounds flag is looked up for the first
+  // entry only, so the entry behind a taken head can move aside a cycle later at most
   logic [5:0][1:0][K-1:0] look_once;
   logic [5:0][1:0][K-1:0] look_twice;
-  logic [5:0][1:0]        look_last;
+  logic [5:0]             look_last;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 6; port++) begin
@@ -187,7 +186,9 @@ module bank_allocator #(
         end
         look_once[port][head] <= once;
         look_twice[port][head] <= twice;
-        look_last[port][head] <= is_last;
+        if (head == 0) begin
+          look_last[port] <= is_last;
+        end
       end
     end
   end
@@ -204,7 +205,7 @@ module bank_allocator #(
       logic [K-1:0] twice;
       once = look_once[port][taken[port]];
       twice = look_twice[port][taken[port]];
-      last_head[port] = look_last[port][taken[port]];
+      last_head[port] = look_last[port] && !taken[port];
 
       // with no free slot in its last rounds the cell is complete once the grants in
       // flight are written, so the head holds a surplus record
@@ -258,16 +259,15 @@ module bank_allocator #(
   always_comb begin
     for (int port = 0; port < 6; port++) begin
       logic [63:0]  select;
-      logic [K-1:0] once;
+      logic [K-1:0] bank;
       logic         open;
       select = moorea_pkg::cell_select(bound_cell[port]);
-      once = '0;
-      for (int c = 0; c < 64; c++) begin
-        once = once | (open_once[c] & {K{select[c]}});
+      for (int j = 0; j < K; j++) begin
+        bank[j] = bound_bank[port][j] | bound_bank[port][K + j];
       end
       open = 1'b0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        open = open | (bound_bank[port][b] & once[b % K]);
+      for (int c = 0; c < 64; c++) begin
+        open = open | (select[c] & (open_once[c] & bank) != '0);
       end
       bound_full[port] = bound_valid[port] && allocating && !open;
       for (int b = 0; b < NUM_BANKS; b++) begin

@@ -127,9 +127,7 @@ module record_fifo (
   // records that arrived before an activation belong to the step that it ended
   always_ff @(posedge clk) begin
     for (int index = 0; index < 16; index++) begin
-      if (reset) begin
-        stale[index] <= 1'b0;
-      end else if (entry_write[index]) begin
+      if (entry_write[index]) begin
         stale[index] <= mark_stale;
       end else if (step_activate) begin
         stale[index] <= 1'b1;

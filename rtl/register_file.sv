@@ -140,12 +140,10 @@ module register_file
       .gated_clk   (gated_clk)
     );
 
+    // the write strobes clear at the first edge of a reset, so the word data is zero and
+    // the shadow clears at the next edge without a reset term of its own
     always_ff @(posedge gated_clk) begin
-      if (reset) begin
-        value <= '0;
-      end else begin
-        value <= word_data[w];
-      end
+      value <= word_data[w];
     end
 
     assign shadow_word[w] = value;
@@ -189,11 +187,7 @@ module register_file
     );
 
     always_ff @(posedge gated_clk) begin
-      if (reset) begin
-        value <= '0;
-      end else begin
-        value <= expected_data[c];
-      end
+      value <= expected_data[c];
     end
 
     assign shadow_expected[c] = value;
@@ -399,20 +393,16 @@ module register_file
   );
 
   always_ff @(posedge active_clk) begin
-    if (reset) begin
-      active_config <= '0;
-    end else begin
-      active_config.tower_box <= make_box(shadow_word[5:0]);
-      active_config.plate_box <= make_box(shadow_word[11:6]);
-      active_config.origin_x <= shadow_word[12];
-      active_config.origin_y <= shadow_word[13];
-      active_config.origin_z <= shadow_word[14];
-      active_config.cell_shift <= shadow_cell_shift;
-      active_config.tower_cells <= shadow_tower_cells;
-      active_config.plate_nx <= shadow_plate_nx;
-      active_config.plate_ny <= shadow_plate_ny;
-      active_config.port_mask <= shadow_port_mask;
-    end
+    active_config.tower_box <= make_box(shadow_word[5:0]);
+    active_config.plate_box <= make_box(shadow_word[11:6]);
+    active_config.origin_x <= shadow_word[12];
+    active_config.origin_y <= shadow_word[13];
+    active_config.origin_z <= shadow_word[14];
+    active_config.cell_shift <= shadow_cell_shift;
+    active_config.tower_cells <= shadow_tower_cells;
+    active_config.plate_nx <= shadow_plate_nx;
+    active_config.plate_ny <= shadow_plate_ny;
+    active_config.port_mask <= shadow_port_mask;
   end
 
   for (genvar g = 0; g < 8; g++) begin : g_active_cells
@@ -427,14 +417,11 @@ module register_file
       .gated_clk   (gated_clk)
     );
 
+    // the shadow is cleared by the second edge of a reset, and the active copy takes it
+    // at a later edge of the same reset, whose minimum length is four cycles
     always_ff @(posedge gated_clk) begin
-      if (reset) begin
-        expected_value <= '0;
-        base_value <= '0;
-      end else begin
-        expected_value <= shadow_expected[8 * g +: 8];
-        base_value <= shadow_base[8 * g +: 8];
-      end
+      expected_value <= shadow_expected[8 * g +: 8];
+      base_value <= shadow_base[8 * g +: 8];
     end
 
     assign cell_expected[8 * g +: 8] = expected_value;
