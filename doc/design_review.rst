@@ -198,7 +198,7 @@ capacity, steps, backpressure, full_load and late_records.
        record FIFO overflowed and the step never ended. Counts of 17 and 15 in turn,
        four ports, and one region filled by cells of random counts failed the same way.
      - high
-     - A record takes a free slot of its cell in any bank (within three rounds of K
+     - A record takes a free slot of its cell in any bank (within two rounds of K
        slots, see T8). Each FIFO head chooses the first open bank from a start spread
        by its rank (fuller FIFOs first, then round robin), and each bank grants the
        highest-ranked head that chose it. The order of a cell's atoms in
@@ -251,11 +251,12 @@ capacity, steps, backpressure, full_load and late_records.
        of 150,000, and that deciding the open-bank lookup, the grant and the FIFO pop
        in one cycle missed setup at placement by 276 ps.
      - high
-     - Per cell a round and three flags per bank. The open banks of the two entries at
-       the front of each FIFO are looked up a cycle ahead and registered, and a
-       granted entry leaves its FIFO in the next cycle while the entry behind it is
-       the head. A head is bound to one bank only in its cell's last three rounds,
-       where the flags cover every slot left.
+     - Per cell a round count, a row and two flags per bank, which also give the
+       complete flags. The open banks of the two entries at the front of each FIFO are
+       looked up a cycle ahead from the state with that cycle's updates and
+       registered, and a granted entry leaves its FIFO in the next cycle while the
+       entry behind it is the head. A head is bound to one bank only in its cell's last
+       two rounds, where the flags cover every slot left.
      - full_load (every case, two seeds), capacity (one cell from six ports),
        workload; synthesis and placement of run r24
    * - T9

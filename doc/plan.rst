@@ -178,24 +178,25 @@ they form one run of rows. Banks 0 to K-1 hold the tower and banks K to 2K-1 the
 Which slot a record takes is decided when it is granted a bank. Slot k of a cell,
 counted from its base, lies in round k / K, and a round holds one slot of the cell in
 every bank of its region, except that the cell's last round may be partial. The
-allocator keeps, for every cell, its current round and three flags per bank that mark
-the slots taken in that round and in the two rounds after it, all cleared in the cycle
-after activation. A granted record takes the first free slot of its bank within these
-three rounds, and the round moves on when every slot of it is taken. The row follows
-from the cell's base row, the round, the flags and whether the bank lies before the
-base's bank. A cell thus needs 21 flops at K = 4 instead of a count and a row pointer
-per bank.
+allocator keeps, for every cell, the number of rounds ahead of it, the row of its
+current round and two flags per bank that mark the slots taken in the current round
+and in the round after it, all loaded in the cycle after activation. A granted record
+takes the first free slot of its bank within these two rounds, and the round moves on
+when every slot of it is taken. The row follows from the current round's row, the flag
+and whether the bank lies before the base's bank. A cell thus needs 26 flops at K = 4
+instead of a count and a row pointer per bank, and the completion tracker takes its
+complete flag from the same state.
 
 Every FIFO head that holds a committed atom record asks for a bank while a step runs.
-Its open banks are the banks in which its cell has a free slot within its three rounds.
+Its open banks are the banks in which its cell has a free slot within its two rounds.
 The open banks of the two entries at the front of each FIFO are looked up one cycle
-ahead from the flags, less the grants of that cycle, and registered, so that the grant
-starts from flops. A bank granted to the same cell in the cycle before therefore stays
-open only if it had two free slots. The flags of a cell trail its grants by two cycles,
-which is why three rounds are kept: a cell that gets K records in every cycle still
-sees K free slots. A head whose cell is complete is dropped. A head with no open bank
-whose cell is not complete waits, which happens only while grants that complete a
-round are not yet applied. The heads of one region are ranked, ports whose record FIFO
+ahead, from the cell state with that cycle's updates applied, and registered, so that
+the grant starts from flops. Only the grants of the cycle before are then missing, and
+a bank granted to the same cell in that cycle stays open only if it had two free slots.
+Each grant takes one slot, so a cell that gets K records in every cycle still sees K
+free slots. A head whose cell is complete is dropped. A head with no open bank whose
+cell is not complete waits, which happens only while the cell's round moves on.
+The heads of one region are ranked, ports whose record FIFO
 holds 10 or more slots first, then the others in a round-robin order whose start moves
 by one port every cycle. Each head chooses the first open bank at or after its rank
 plus a start bank that moves by one bank every cycle, so up to K heads with every bank
@@ -205,7 +206,7 @@ is the head, so the grant reaches one register per port and a port still takes o
 record per cycle, twice its arrival rate. A head that is not granted asks again in the
 next cycle.
 
-A head whose cell is in its last three rounds and has free slots in one bank only is
+A head whose cell is in its last two rounds and has free slots in one bank only is
 bound to that bank, because the flags then cover every slot that the cell has left. It
 asks for the bank once. If a bound queue head already holds that bank, or the head has
 waited a cycle, it moves into its port's bound queue of 4 entries instead, so that the
@@ -216,7 +217,7 @@ grant, so a queue delivers at most one record every 2 cycles. A bound record who
 has no free slot when it reaches the queue head is dropped like any record of a
 complete cell. The bound queues belong to the
 running step, so activation empties them, and a bound record that is still waiting when
-no step runs is dropped. Before its last three rounds, a cell with free slots in one
+no step runs is dropped. Before its last two rounds, a cell with free slots in one
 bank only has that bank's slot left in its current round, and the round moves on as
 soon as it is taken, so such a head waits at its FIFO head.
 

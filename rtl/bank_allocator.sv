@@ -38,14 +38,12 @@ module bank_allocator #(
 
   // Slot k of a cell, counted from its base, lies in round k / K. A round holds one slot
   // of the cell in every bank of its region, except the cell's last round, which may be
-  // partial. Records take the free slots of the cell's current round and of the two
-  // rounds after it, in any bank, and the round moves on when its slots are taken. A cell
-  // thus keeps a round number and three flags per bank instead of a count per bank. Three
-  // rounds are needed because the flags trail the grants by two cycles, and a cell that
-  // gets K records in every cycle must still see K free slots.
+  // partial. Records take the free slots of the cell's current round and of the round
+  // after it, in any bank, and the round moves on when its slots are taken. A cell thus
+  // keeps a round count and two flags per bank instead of a count per bank.
   logic [63:0][9:0]        rounds_ahead;
   logic [63:0][7:0]        row;
-  logic [63:0][2:0][K-1:0] taken_rounds;
+  logic [63:0][1:0][K-1:0] taken_rounds;
 
   // grants of the cycle before, applied to the rounds in this cycle
   logic [NUM_BANKS-1:0][63:0] bank_cell_select;
@@ -62,16 +60,17 @@ module bank_allocator #(
     end
   end
 
-  // free slots of every cell
-  // A bank is open once if the cell has one free slot in it within its three rounds, and
-  // twice if it has two. The grants of the cycle before are taken off already, so the
-  // flags hold for this cycle, but for a round that these grants complete.
+  // free slots of every cell, from its state with the grants of the cycle before applied
+  // A bank is open once if the cell has one free slot in it within its two rounds, and
+  // twice if it has two. Only the grants of this cycle are then missing, and each of them
+  // takes one slot, so K free slots are in view for a cell that gets K records in every
+  // cycle.
   logic [63:0][K-1:0]        open_once;
   logic [63:0][K-1:0]        open_twice;
   logic [63:0]               last_rounds;
   logic [63:0][K-1:0]        row_carry;
   logic [63:0]               complete;
-  logic [63:0][2:0][K-1:0]   taken_after;
+  logic [63:0][1:0][K-1:0]   taken_next;
 
   always_comb begin
     for (int c = 0; c < 64; c++) begin
@@ -79,12 +78,13 @@ module bank_allocator #(
       logic [BANK_BITS:0] base_bank;
       logic [9:0]         ahead;
       logic               full;
+      logic               full_next;
+      logic               last_next;
       logic [K-1:0]       in_last;
       logic [2:0][K-1:0]  slot;
-      logic [2:0][K-1:0]  free;
-      logic [K-1:0]       some;
-      logic [K-1:0]       two;
-      logic [K-1:0]       three;
+      logic [1:0][K-1:0]  slot_next;
+      logic [1:0][K-1:0]  taken_after;
+      logic [1:0][K-1:0]  free;
 
       // rounds_ahead counts the whole rounds from the current one, and goes below zero
       // when the cell is complete
@@ -98,30 +98,33 @@ module bank_allocator #(
         end
         row_carry[c][j] = (BANK_BITS+1)'(j) < base_bank;
       end
-      for (int r = 0; r < 3; r++) begin
-        free[r] = slot[r] & ~taken_rounds[c][r];
-      end
-      some = free[0] | free[1] | free[2];
-      two = (free[0] & free[1]) | (free[0] & free[2]) | (free[1] & free[2]);
-      three = free[0] & free[1] & free[2];
-
-      open_once[c] = (some & ~granted[c]) | (two & granted[c]);
-      open_twice[c] = (two & ~granted[c]) | (three & granted[c]);
       full = ahead[9] || (ahead == '0 && last_slots == '0);
-      last_rounds[c] = ahead[9] || ahead <= (last_slots == '0 ? 10'd3 : 10'd2);
 
       // a grant takes the first round with a free slot in its bank, and the round moves
       // on when every slot of it is taken
-      taken_after[c][0] = taken_rounds[c][0] | granted[c];
-      taken_after[c][1] = taken_rounds[c][1] | (granted[c] & taken_rounds[c][0]);
-      taken_after[c][2] = taken_rounds[c][2] | (granted[c] & taken_rounds[c][1]);
-      complete[c] = (taken_after[c][0] | ~slot[0]) == '1 && !full;
+      taken_after[0] = taken_rounds[c][0] | granted[c];
+      taken_after[1] = taken_rounds[c][1] | (granted[c] & taken_rounds[c][0]);
+      complete[c] = (taken_after[0] | ~slot[0]) == '1 && !full;
+
+      if (complete[c]) begin
+        slot_next = slot[2:1];
+        taken_next[c] = {K'(0), taken_after[1]};
+        full_next = ahead == '0 || (ahead == 10'd1 && last_slots == '0);
+        last_next = ahead[9] || ahead <= (last_slots == '0 ? 10'd3 : 10'd2);
+      end else begin
+        slot_next = slot[1:0];
+        taken_next[c] = taken_after;
+        full_next = full;
+        last_next = ahead[9] || ahead <= (last_slots == '0 ? 10'd2 : 10'd1);
+      end
+
+      free = slot_next & ~taken_next[c];
+      open_once[c] = free[0] | free[1];
+      open_twice[c] = free[0] & free[1];
+      last_rounds[c] = last_next;
 
       // every slot granted once the grants of this cycle are applied
-      cell_granted[c] = full || (last_rounds[c] &&
-                        (taken_after[c][0] | ~slot[0]) == '1 &&
-                        (taken_after[c][1] | ~slot[1]) == '1 &&
-                        (taken_after[c][2] | ~slot[2]) == '1);
+      cell_granted[c] = full_next || (last_next && free == '0);
     end
   end
 
@@ -133,12 +136,10 @@ module bank_allocator #(
         rounds_ahead[c] <= 10'(cell_expected[c] / 11'(K));
         row[c] <= 8'(cell_base[c] / 11'(K));
         taken_rounds[c] <= '0;
-      end else if (complete[c]) begin
-        rounds_ahead[c] <= rounds_ahead[c] - 10'd1;
-        row[c] <= row[c] + 8'd1;
-        taken_rounds[c] <= {K'(0), taken_after[c][2], taken_after[c][1]};
       end else begin
-        taken_rounds[c] <= taken_after[c];
+        rounds_ahead[c] <= rounds_ahead[c] - 10'(complete[c]);
+        row[c] <= row[c] + 8'(complete[c]);
+        taken_rounds[c] <= taken_next[c];
       end
     end
   end
@@ -148,16 +149,16 @@ module bank_allocator #(
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [7:0] base;
       logic       carry;
-      logic [1:0] later;
+      logic       later;
       base = '0;
       carry = 1'b0;
-      later = '0;
+      later = 1'b0;
       for (int c = 0; c < 64; c++) begin
         base = base | (row[c] & {8{bank_cell_select[b][c]}});
         carry = carry | (row_carry[c][b % K] & bank_cell_select[b][c]);
-        later = later | ({taken_rounds[c][1][b % K], taken_rounds[c][0][b % K]} & {2{bank_cell_select[b][c]}});
+        later = later | (taken_rounds[c][0][b % K] & bank_cell_select[b][c]);
       end
-      bank_row[b] = base + 8'(carry) + 8'(later[0]) + 8'(later[1]);
+      bank_row[b] = base + 8'(carry) + 8'(later);
     end
   end
 
@@ -231,7 +232,7 @@ module bank_allocator #(
     end
   end
 
-  // A head with one open bank in the cell's last three rounds has its slots in that bank
+  // A head with one open bank in the cell's last two rounds has its slots in that bank
   // only. It asks for the bank once. If that bank is held by a bound queue head, or the
   // head has already waited a cycle, it moves to its port's bound queue instead, so that
   // it holds up neither the records behind it nor the other banks. Before the last two
@@ -252,7 +253,7 @@ module bank_allocator #(
   end
 
   // bound queue heads, each asking for its own bank
-  // A bound record is in its cell's last three rounds, so its slot flags are exact, and a
+  // A bound record is in its cell's last two rounds, so its slot flags are exact, and a
   // closed bank means that its cell is complete.
   logic [NUM_BANKS-1:0][5:0] bound_request;
 

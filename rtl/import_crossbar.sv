@@ -335,9 +335,17 @@ module import_crossbar #(
     end
   end
 
+  // The library's flip-flops have an inverted output only, so the write registers keep
+  // the inverted row and data and the macro pins need no inverters.
+  logic [NUM_BANKS-1:0][7:0]   write_row_inverted;
+  logic [NUM_BANKS-1:0][127:0] write_data_inverted;
+
   always_ff @(posedge clk) begin
-    bank_write_row <= bank_row;
-    bank_write_data <= select_data;
+    write_row_inverted <= ~bank_row;
+    write_data_inverted <= ~select_data;
   end
+
+  assign bank_write_row = ~write_row_inverted;
+  assign bank_write_data = ~write_data_inverted;
 
 endmodule

@@ -139,8 +139,14 @@ module lane_receive #(
   end
 
   // buffer word
+  // The library's flip-flops have an inverted output only, so a register that copies
+  // another one keeps the inverted value and needs no inverter in between.
+  logic [32:0] buffer_word_inverted;
+
   always_ff @(posedge clk) begin
-    buffer_word <= {flag_next, word};
+    buffer_word_inverted <= ~{flag_next, word};
   end
+
+  assign buffer_word = ~buffer_word_inverted;
 
 endmodule

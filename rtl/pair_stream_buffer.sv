@@ -82,9 +82,15 @@ module pair_stream_buffer #(
     .gated_clk   (port_clk)
   );
 
+  // the port register keeps the inverted word, because the library's flip-flops have an
+  // inverted output only and the pins then need no inverters
+  logic [127:0] out_inverted;
+
   always_ff @(posedge port_clk) begin
-    out_data <= port_next;
+    out_inverted <= ~port_next;
   end
+
+  assign out_data = ~out_inverted;
 
   // queue behind the port register
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry

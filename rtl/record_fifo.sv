@@ -48,7 +48,9 @@ module record_fifo (
 
   // reassembly of the two halves
   assign second_arrives = half_valid && half_second && assembly_valid && !port_reset;
-  assign write_entry = {half_data[63:0], assembly_data};
+  // the first half is written inverted, since the library's flip-flops have an inverted
+  // output only and the entries then need no inverter behind the assembly register
+  assign write_entry = {half_data[63:0], ~assembly_data[64:0]};
 
   always_ff @(posedge clk) begin
     if (half_valid && !half_second) begin
@@ -88,7 +90,7 @@ module record_fifo (
       value <= write_entry;
     end
 
-    assign entry[index] = value;
+    assign entry[index] = {value[128:65], ~value[64:0]};
   end
 
   // packet strobes, the overflowed packet is voided by its own commit

@@ -23,7 +23,7 @@ module record_transport (
   logic        stage1_rewind;
   logic        stage2_valid;
   logic        stage2_second;
-  logic [64:0] stage2_data;
+  logic [64:0] stage2_data_inverted;
   logic        stage2_commit;
   logic        stage2_rewind;
 
@@ -37,13 +37,15 @@ module record_transport (
     end
   end
 
+  // the second stage keeps the inverted half, because the library's flip-flops have an
+  // inverted output only and a plain copy would need an inverter per bit
   always_ff @(posedge clk) begin
     if (accept) begin
       stage1_data <= record[64:0];
     end else begin
       stage1_data <= {1'b0, pending_half};
     end
-    stage2_data <= stage1_data;
+    stage2_data_inverted <= ~stage1_data;
   end
 
   // control, flushed by a port reset
@@ -80,7 +82,7 @@ module record_transport (
 
   assign half_valid = stage2_valid;
   assign half_second = stage2_second;
-  assign half_data = stage2_data;
+  assign half_data = ~stage2_data_inverted;
   assign half_commit = stage2_commit;
   assign half_rewind = stage2_rewind;
 

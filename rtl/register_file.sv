@@ -392,18 +392,28 @@ module register_file
     .gated_clk   (active_clk)
   );
 
-  always_ff @(posedge active_clk) begin
-    active_config.tower_box <= make_box(shadow_word[5:0]);
-    active_config.plate_box <= make_box(shadow_word[11:6]);
-    active_config.origin_x <= shadow_word[12];
-    active_config.origin_y <= shadow_word[13];
-    active_config.origin_z <= shadow_word[14];
-    active_config.cell_shift <= shadow_cell_shift;
-    active_config.tower_cells <= shadow_tower_cells;
-    active_config.plate_nx <= shadow_plate_nx;
-    active_config.plate_ny <= shadow_plate_ny;
-    active_config.port_mask <= shadow_port_mask;
+  region_config_t shadow_config;
+  region_config_t active_inverted;
+
+  always_comb begin
+    shadow_config.tower_box = make_box(shadow_word[5:0]);
+    shadow_config.plate_box = make_box(shadow_word[11:6]);
+    shadow_config.origin_x = shadow_word[12];
+    shadow_config.origin_y = shadow_word[13];
+    shadow_config.origin_z = shadow_word[14];
+    shadow_config.cell_shift = shadow_cell_shift;
+    shadow_config.tower_cells = shadow_tower_cells;
+    shadow_config.plate_nx = shadow_plate_nx;
+    shadow_config.plate_ny = shadow_plate_ny;
+    shadow_config.port_mask = shadow_port_mask;
   end
+
+  // kept inverted, because the library's flip-flops have an inverted output only
+  always_ff @(posedge active_clk) begin
+    active_inverted <= ~shadow_config;
+  end
+
+  assign active_config = ~active_inverted;
 
   for (genvar g = 0; g < 8; g++) begin : g_active_cells
     logic             gated_clk;
@@ -417,15 +427,16 @@ module register_file
       .gated_clk   (gated_clk)
     );
 
-    // the shadow is cleared by the second edge of a reset, and the active copy takes it
-    // at a later edge of the same reset, whose minimum length is four cycles
+    // The shadow is cleared by the second edge of a reset, and the active copy takes it
+    // at a later edge of the same reset, whose minimum length is four cycles. The copy is
+    // kept inverted, because the library's flip-flops have an inverted output only.
     always_ff @(posedge gated_clk) begin
-      expected_value <= shadow_expected[8 * g +: 8];
-      base_value <= shadow_base[8 * g +: 8];
+      expected_value <= ~shadow_expected[8 * g +: 8];
+      base_value <= ~shadow_base[8 * g +: 8];
     end
 
-    assign cell_expected[8 * g +: 8] = expected_value;
-    assign cell_base[8 * g +: 8] = base_value;
+    assign cell_expected[8 * g +: 8] = ~expected_value;
+    assign cell_base[8 * g +: 8] = ~base_value;
   end
 
 endmodule
