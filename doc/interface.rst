@@ -643,6 +643,9 @@ ready inputs at 1.
    * - ``step_start`` high in cycle s, with the configuration ready and every commit at
        its FIFO head, to ``region_done`` = 0
      - from cycle s + 4
+   * - ``region_done`` = 0 from cycle a, in a step in which no cell expects atoms, to
+       ``region_done`` = 1
+     - from cycle a + 3
    * - classifier, slot in to record out (inside the block, for the reference model)
      - 2
    * - pairs per cycle on a cell pair with both ready inputs held at 1

@@ -31,6 +31,10 @@ module moorea_imp_tb;
   localparam int IMPORT_TAIL_CYCLES = FRONT_LATENCY_CYCLES + 6 * (16 + 1) + 5 + READ_TO_PINS_CYCLES +
                                       DONE_AFTER_TRANSFER_CYCLES;
 
+  // from the fall of region_done to its rise in a step in which no cell expects atoms, as
+  // the ports manual states it
+  localparam int EMPTY_STEP_CYCLES = 3;
+
   // after a lane reset alone the port must carry the payload that follows the third marker
   // the lane samples out of reset, wherever the release falls in the frame
   localparam int LANE_RECOVERY_MARKERS = 3;
@@ -326,6 +330,11 @@ module moorea_imp_tb;
       end
       if (done_due >= 0 && cycle != done_due)
         fail($sformatf("region_done rose in cycle %0d, expected %0d", cycle, done_due));
+      if (model.atoms_expected == 0) begin
+        if (cycle - activation_cycle != EMPTY_STEP_CYCLES)
+          fail($sformatf("region_done rose %0d cycles after its fall in a step without atoms, expected %0d",
+                         cycle - activation_cycle, EMPTY_STEP_CYCLES));
+      end
       done_cycle = cycle;
       done_due = -1;
     end else if (done_due >= 0 && cycle >= done_due && region_done == 1'b0) begin
@@ -1707,6 +1716,12 @@ module moorea_imp_tb;
       sender[4].send_packet(cell_packet(4, 14, 2, 0));
       wait_step_done(3000, $sformatf("every register written by port %0d", 3 * turn));
     end
+
+    // a step in which no cell expects atoms ends by itself, in the cycles that the ports
+    // manual states
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = 0;
+    open_step(0, 6'h3F, "step without atoms");
+    wait_step_done(200, "step without atoms");
     stop_links();
   endtask
 
@@ -1849,6 +1864,9 @@ module moorea_imp_tb;
   // cells' atoms, each group in rounds of one atom per cell
   typedef enum {SHUFFLED, EVEN_CELLS_FIRST, SINGLES_TWICE, SINGLES_TWICE_LAST} atom_order_t;
 
+  // tower cells take counts a and b in groups of this many cells
+  int count_group = 1;
+
   task automatic full_load_step(logic [5:0] sending, int config_port, string what, bit show,
                                 output longint tail, input atom_order_t order = SHUFFLED);
     slot_t all [$];
@@ -1886,8 +1904,8 @@ module moorea_imp_tb;
         singles_first = (order == SINGLES_TWICE) == (cell_count[0] == 1);
         parity = order == SINGLES_TWICE || order == SINGLES_TWICE_LAST ? (singles_first ? pass : 1 - pass) : pass;
         for (int atom = 0; atom < 1024; atom++)
-          for (int cell_id = parity; cell_id < 64; cell_id += 2)
-            if (atom < cell_count[cell_id]) begin
+          for (int cell_id = 0; cell_id < 64; cell_id++)
+            if ((cell_id / count_group) % 2 == parity && atom < cell_count[cell_id]) begin
               all.push_back(new_atom(cell_id));
               if ((order == SINGLES_TWICE || order == SINGLES_TWICE_LAST) && cell_count[cell_id] == 1)
                 all.push_back(all[all.size() - 1]);
@@ -1961,7 +1979,8 @@ module moorea_imp_tb;
   function automatic void tower_counts(int count_a, int count_b, bit checked);
     set_grid(checked ? 63 : 64, 1, 1);
     cell_shift = 8;
-    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = cell_id % 2 == 0 ? count_a : count_b;
+    for (int cell_id = 0; cell_id < 64; cell_id++)
+      cell_count[cell_id] = (cell_id / count_group) % 2 == 0 ? count_a : count_b;
     if (checked) cell_count[63] = 8;
   endfunction
 
@@ -1987,15 +2006,17 @@ module moorea_imp_tb;
   endfunction
 
   task automatic tower_rounds(string name, int count_a, int count_b, logic [5:0] sending, int rounds,
-                             atom_order_t order = SHUFFLED);
+                             atom_order_t order = SHUFFLED, int group = 1);
     longint tail;
     string what;
+    count_group = group;
     for (int round = 0; round <= rounds; round++) begin
       tower_counts(count_a, count_b, round == rounds);
       what = $sformatf("%s round %0d", name, round);
       if (round == rounds) what = {what, " checked"};
       full_load_step(sending, round % 6, what, 1, tail, order);
     end
+    count_group = 1;
   endtask
 
   task automatic test_full_load();
@@ -2034,6 +2055,10 @@ module moorea_imp_tb;
     if (case_selected("surplus_bound")) tower_rounds("surplus bound records", 1, 15, 6'h3F, 1, SINGLES_TWICE);
     if (case_selected("surplus_bound_odd")) tower_rounds("surplus bound records, odd cells", 15, 1, 6'h3F, 1, SINGLES_TWICE);
     if (case_selected("surplus_bound_late")) tower_rounds("surplus bound records, last", 1, 15, 6'h3F, 1, SINGLES_TWICE_LAST);
+
+    // the same in groups of eight cells, so that a bound queue head whose cell is
+    // complete differs from the cell eight places away in every bank
+    if (case_selected("surplus_bound_groups")) tower_rounds("surplus bound records, groups of eight", 1, 15, 6'h3F, 1, SINGLES_TWICE, 8);
 
     // one region filled to 1,024 atoms by cells of 17 to 45, the tower and the plate in
     // turn, with one atom in the other region

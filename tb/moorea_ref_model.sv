@@ -39,6 +39,7 @@ package moorea_ref_model_pkg;
     int          tower_cells;
     bit          step_running;
     int          steps_activated;
+    int          atoms_expected;
 
     // expected bank contents of the running step
     bit          known [65536];
@@ -71,6 +72,7 @@ package moorea_ref_model_pkg;
       end
       errors = 0;
       steps_activated = 0;
+      atoms_expected = 0;
       step_running = 0;
       clear_late();
       clear_step();
@@ -167,6 +169,7 @@ package moorea_ref_model_pkg;
       end
       clear_step();
       pairs_expected = longint'(tower_sum) * longint'(plate_sum);
+      atoms_expected = tower_sum + plate_sum;
       step_running = 1;
       steps_activated++;
     endfunction
