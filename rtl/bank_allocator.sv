@@ -13,6 +13,7 @@ module bank_allocator #(
   input  logic [5:0]                       urgent,
   input  logic [5:0]                       head_region,
   input  logic [5:0][5:0]                  head_cell,
+  input  logic [5:0][1:0][5:0]             fifo_cell,
   input  logic [5:0][1:0][5:0]             next_cell,
   input  logic [5:0]                       bound_valid,
   input  logic [5:0][NUM_BANKS-1:0]        bound_bank,
@@ -110,13 +111,15 @@ module bank_allocator #(
         slot_next = slot[2:1];
         taken_next[c] = {K'(0), taken_after[1]};
         full_next = ahead == '0 || (ahead == 10'd1 && last_slots == '0);
-        last_next = ahead[9] || ahead <= (last_slots == '0 ? 10'd3 : 10'd2);
       end else begin
         slot_next = slot[1:0];
         taken_next[c] = taken_after;
         full_next = full;
-        last_next = ahead[9] || ahead <= (last_slots == '0 ? 10'd2 : 10'd1);
       end
+
+      // the last-rounds flag is taken before the round moves on, which holds a cell back
+      // from binding for one cycle at most and keeps the round move out of the lookup
+      last_next = ahead[9] || ahead <= (last_slots == '0 ? 10'd2 : 10'd1);
 
       free = slot_next & ~taken_next[c];
       open_once[c] = free[0] | free[1];
@@ -213,8 +216,13 @@ module bank_allocator #(
       cell_full[port] = last_head[port] && once == '0;
       for (int j = 0; j < K; j++) begin
         logic pending;
-        pending = (bank_granted[j] && bank_cell[j] == head_cell[port]) ||
-                  (bank_granted[K + j] && bank_cell[K + j] == head_cell[port]);
+        logic [1:0] same;
+        // both fifo entries are compared, and the take register only picks the result
+        for (int head = 0; head < 2; head++) begin
+          same[head] = (bank_granted[j] && bank_cell[j] == fifo_cell[port][head]) ||
+                       (bank_granted[K + j] && bank_cell[K + j] == fifo_cell[port][head]);
+        end
+        pending = same[taken[port]];
         open_bank[port][j] = twice[j] || (once[j] && !pending);
       end
     end
@@ -254,25 +262,56 @@ module bank_allocator #(
 
   // bound queue heads, each asking for its own bank
   // A bound record is in its cell's last two rounds, so its slot flags are exact, and a
-  // closed bank means that its cell is complete.
+  // closed bank means that its cell is complete. The lookup of a queue head is registered
+  // like that of a fifo head, so a record asks from its second cycle at the queue head.
+  logic [5:0]                bound_once;
+  logic [5:0]                bound_twice;
+  logic [5:0]                bound_looked;
   logic [NUM_BANKS-1:0][5:0] bound_request;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int port = 0; port < 6; port++) begin
       logic [63:0]  select;
       logic [K-1:0] bank;
-      logic         open;
+      logic         once;
+      logic         twice;
       select = moorea_pkg::cell_select(bound_cell[port]);
       for (int j = 0; j < K; j++) begin
         bank[j] = bound_bank[port][j] | bound_bank[port][K + j];
       end
-      open = 1'b0;
+      once = 1'b0;
+      twice = 1'b0;
       for (int c = 0; c < 64; c++) begin
-        open = open | (select[c] & (open_once[c] & bank) != '0);
+        once = once | (select[c] & (open_once[c] & bank) != '0);
+        twice = twice | (select[c] & (open_twice[c] & bank) != '0);
       end
-      bound_full[port] = bound_valid[port] && allocating && !open;
+      bound_once[port] <= once;
+      bound_twice[port] <= twice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bound_looked <= '0;
+    end else begin
+      bound_looked <= bound_valid;
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 6; port++) begin
+      logic pending;
+      logic open;
+      logic asking;
+      pending = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        bound_request[b][port] = bound_valid[port] && allocating && open && bound_bank[port][b];
+        pending = pending | (bound_bank[port][b] & bank_granted[b] & bank_cell[b] == bound_cell[port]);
+      end
+      open = bound_twice[port] || (bound_once[port] && !pending);
+      asking = bound_valid[port] && bound_looked[port] && allocating;
+      bound_full[port] = asking && !open;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bound_request[b][port] = asking && open && bound_bank[port][b];
       end
     end
   end

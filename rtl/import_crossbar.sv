@@ -37,6 +37,10 @@ module import_crossbar #(
   logic [5:0][127:0]          head_data;
   logic [5:0]                 filling;
   logic [5:0]                 taken;
+  // three copies of the take register share its loads: the fifo pointers, the head
+  // selects here and the allocator's lookups
+  (* keep *) logic [5:0]      taken_fifo;
+  (* keep *) logic [5:0]      taken_lookup;
   logic [5:0]                 take;
   logic                       mark_stale;
 
@@ -68,7 +72,7 @@ module import_crossbar #(
       .half_rewind   (half_rewind[port]),
       .step_activate (step_activate),
       .mark_stale    (mark_stale),
-      .advance       (taken[port]),
+      .advance       (taken_fifo[port]),
       .head_valid    (fifo_valid[port]),
       .head_stale    (fifo_stale[port]),
       .head_commit   (fifo_commit[port]),
@@ -106,8 +110,12 @@ module import_crossbar #(
   always_ff @(posedge clk) begin
     if (reset) begin
       taken <= '0;
+      taken_fifo <= '0;
+      taken_lookup <= '0;
     end else begin
       taken <= take;
+      taken_fifo <= take;
+      taken_lookup <= take;
     end
   end
 
@@ -273,11 +281,12 @@ module import_crossbar #(
     .cell_expected    (cell_expected),
     .allocating       (allocating),
     .candidate        (candidate),
-    .taken            (taken),
+    .taken            (taken_lookup),
     .waited           (waited),
     .urgent           (filling),
     .head_region      (head_region),
     .head_cell        (head_cell),
+    .fifo_cell        (fifo_cell),
     .next_cell        (next_cell),
     .bound_valid      (bound_ready),
     .bound_bank       (bound_bank),
