@@ -872,6 +872,16 @@ wide, and the outline is recomputed. If the count stays far from 50,000 at every
 setting, the planned size is corrected instead, and neither function nor padding is
 changed to reach it.
 
+The library's flip-flops that synthesis and scan may use have an inverted output only,
+so Yosys maps each register with an inverter behind it, and a register that copies
+another register needed one inverter per bit. Such copies keep the inverted value
+instead: the bank write registers, the second transport stage and the first half of
+each FIFO entry, the active configuration, counts and bases, the lane buffer write word
+and the pair output registers. The synthesized netlist of run r24 holds 8,100
+inverters, against 12,742 for the RTL of 4924de7, and 147,994 cells counted by the
+sign-off size check (buffers and ties aside) against the specification's ceiling of
+150,000.
+
 Verification
 ============
 
@@ -905,7 +915,7 @@ plate atom pair of the configured cells exactly once. Its runs are listed below.
    * - steps
      - configuration before and after ``step_start``, ``step_start`` late, during a
        running step and in the cycle before ``region_done`` rises, a neighbor far ahead
-       of the others, refused commits
+       of the others, refused commits, a step in which no cell expects atoms
    * - backpressure
      - random ready patterns on both streams, ``region_done`` only after the last
        transfer
@@ -913,7 +923,9 @@ plate atom pair of the configured cells exactly once. Its runs are listed below.
      - full link load on six or four ports into one region with the first slots of
        every cell in one bank (64 cells of 16 atoms, counts of 17 and 15 in turn),
        records bound to one bank coming together (cells of 1 and 3 atoms, of 9 and 7),
-       and regions filled to 1,024 atoms by cells of random counts, over many steps
+       one-atom records sent twice (cells of 1 and 15 atoms in turn and in groups of
+       eight), and regions filled to 1,024 atoms by cells of random counts, over many
+       steps
    * - late_records
      - a surplus record that arrives after its step has ended, at a port in the mask
        and at a port outside it, a surplus record still on its way to its FIFO at

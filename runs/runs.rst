@@ -472,6 +472,17 @@ where their figures come from. r9 was the first run to reach GDS.
      - not run
      - 207,098 / 227,686
      - 34,277
+   * - r24
+     - d86b23d (flow d86b23d, ``make ci-flow``)
+     - detailed placement, no placement timing repair (``r24_place.rst``); synthesis
+       under the cell ceiling (147,994 counted)
+     - -268.8
+     - -62,900
+     - +12.4
+     - not run
+     - not run
+     - 164,353 / 188,061
+     - 29,105
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
@@ -492,7 +503,8 @@ sign-off, the netlist name fault, and the tree at global route) and ``r17_signof
 and ``r19_signoff.rst`` (the ECO stage inside ``make signoff``, and the repeater fault
 it found) and ``r20_eco.rst`` (the ECO routes on r19's first route) and ``r21_eco.rst`` (wire loads on the ECO's changed nets), ``r22_layout.rst`` (the
 first placement of the crossbar with free slot choice), ``r23_place.rst`` (its bound
-queue and grant register changes). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
+queue and grant register changes), ``r24_place.rst`` (the allocator with two slot flags
+per bank and the cell count under the ceiling). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
 --record`` in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
