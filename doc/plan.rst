@@ -212,8 +212,10 @@ asks for the bank once. If a bound queue head already holds that bank, or the he
 waited a cycle, it moves into its port's bound queue of 4 entries instead, so that the
 records behind it go on to the other banks. Each bank first serves the bound queue heads
 that hold it, in the same rank order, and a FIFO head never chooses a bank that a bound
-queue head holds. A granted bound record leaves its queue in the cycle after the
-grant, so a queue delivers at most one record every 2 cycles. A bound record whose bank
+queue head holds. The open bank of a bound queue head is looked up and registered like
+that of a FIFO head, so a bound record asks from its second cycle at the queue head. A
+granted bound record leaves its queue in the cycle after the grant, so a queue delivers
+at most one record every 2 cycles. A bound record whose bank
 has no free slot when it reaches the queue head is dropped like any record of a
 complete cell. The bound queues belong to the
 running step, so activation empties them, and a bound record that is still waiting when
