@@ -258,7 +258,7 @@ capacity, steps, backpressure, full_load and late_records.
        entry behind it is the head. A head is bound to one bank only in its cell's last
        two rounds, where the flags cover every slot left.
      - full_load (every case, two seeds), capacity (one cell from six ports),
-       workload; synthesis and placement of run r24
+       workload; synthesis and placement of runs r24 and r25
    * - T9
      - A surplus record that arrived in the last cycles of a step, while it was still
        in the lane buffer, the deskew, the classifier, the transport or its FIFO when

@@ -483,6 +483,17 @@ where their figures come from. r9 was the first run to reach GDS.
      - not run
      - 164,353 / 188,061
      - 29,105
+   * - r25
+     - 79499a9 (flow 79499a9, ``make ci-flow``)
+     - detailed placement, no placement timing repair (``r25_place.rst``); synthesis
+       under the cell ceiling (148,772 counted)
+     - -168.1
+     - -33,800
+     - +9.9
+     - not run
+     - not run
+     - 165,377 / 187,058
+     - 29,144
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
@@ -504,7 +515,8 @@ and ``r19_signoff.rst`` (the ECO stage inside ``make signoff``, and the repeater
 it found) and ``r20_eco.rst`` (the ECO routes on r19's first route) and ``r21_eco.rst`` (wire loads on the ECO's changed nets), ``r22_layout.rst`` (the
 first placement of the crossbar with free slot choice), ``r23_place.rst`` (its bound
 queue and grant register changes), ``r24_place.rst`` (the allocator with two slot flags
-per bank and the cell count under the ceiling). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
+per bank and the cell count under the ceiling), ``r25_place.rst`` (the registered bound
+lookup and the copies of the take register). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
 --record`` in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
