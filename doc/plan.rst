@@ -240,9 +240,9 @@ later (ports manual, Steps, rule 3).
 
 A region takes K writes per cycle, and six ports at full link load bring at most three
 records per cycle into one region. Because a record may take any bank in which its cell
-has a slot left, records of many cells whose first slots share a bank (for example 64
-cells with bases on multiples of 4) spread over every bank. Only records whose cell has
-slots left in one bank are bound to it, for example the single record of a one-atom
+has a free slot in its current round or the next, records of many cells whose first
+slots share a bank (for example 64 cells with bases on multiples of 4) spread over every
+bank. Only records whose cell has slots left in one bank are bound to it, for example the single record of a one-atom
 cell or the last record of a cell. When bound records of many cells come at once (64
 cells of 1 and 3 atoms in turn, with the 32 one-atom records first), their bank writes
 one of them per cycle while they arrive at up to three per cycle, and the bound queues
