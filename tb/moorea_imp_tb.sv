@@ -31,6 +31,9 @@ module moorea_imp_tb;
   localparam int IMPORT_TAIL_CYCLES = FRONT_LATENCY_CYCLES + 6 * (16 + 1) + 5 + READ_TO_PINS_CYCLES +
                                       DONE_AFTER_TRANSFER_CYCLES;
 
+  // a full-load step that misses its bound is watched this much longer
+  localparam int LATE_LOOK_CYCLES = 2000;
+
   // from the fall of region_done to its rise in a step in which no cell expects atoms, as
   // the ports manual states it
   localparam int EMPTY_STEP_CYCLES = 3;
@@ -71,7 +74,7 @@ module moorea_imp_tb;
   logic [23:0]          scan_in = '0;
   wire  [23:0]          scan_out;
 
-  moorea_imp dut (
+  moorea_imp #(.NUM_BANKS(moorea_ref_model_pkg::NUM_BANKS)) dut (
     .rx_clk_0 (rx_clk[0]), .rx_rst_n_0 (rx_rst_n[0]), .rx_valid_0 (rx_valid[0]), .rx_data_0 (rx_data[0]),
     .rx_clk_1 (rx_clk[1]), .rx_rst_n_1 (rx_rst_n[1]), .rx_valid_1 (rx_valid[1]), .rx_data_1 (rx_data[1]),
     .rx_clk_2 (rx_clk[2]), .rx_rst_n_2 (rx_rst_n[2]), .rx_valid_2 (rx_valid[2]), .rx_data_2 (rx_data[2]),
@@ -1861,11 +1864,14 @@ module moorea_imp_tb;
   // every port of the list that is not empty sends its atoms back to back; the step must
   // end within the bound, and tail returns the cycles from the last lane word to its end
   // atom orders of a full-load step: shuffled, or the even cells' atoms before the odd
-  // cells' atoms, each group in rounds of one atom per cell
-  typedef enum {SHUFFLED, EVEN_CELLS_FIRST, SINGLES_TWICE, SINGLES_TWICE_LAST} atom_order_t;
+  // cells' atoms, each group in rounds of one atom per cell; CELL_ORDER sends the atoms
+  // cell by cell and deals them to the ports one at a time instead of in packets
+  typedef enum {SHUFFLED, EVEN_CELLS_FIRST, SINGLES_TWICE, SINGLES_TWICE_LAST, CELL_ORDER} atom_order_t;
 
   // tower cells take counts a and b in groups of this many cells
   int count_group = 1;
+
+  real lowest_sent_rate = 1.0;
 
   task automatic full_load_step(logic [5:0] sending, int config_port, string what, bit show,
                                 output longint tail, input atom_order_t order = SHUFFLED);
@@ -1874,6 +1880,7 @@ module moorea_imp_tb;
     int first_probe [6];
     int last_probe [6];
     int port;
+    int deal_size;
     int senders;
     longint idle_since;
     longint first_word;
@@ -1881,6 +1888,7 @@ module moorea_imp_tb;
     longint bound;
     bit busy;
     string missing;
+    string ending;
     real sent_rate;
     real stored_rate;
 
@@ -1889,6 +1897,9 @@ module moorea_imp_tb;
       for (int cell_id = 0; cell_id < 64; cell_id++)
         for (int atom = 0; atom < cell_count[cell_id]; atom++) all.push_back(new_atom(cell_id));
       shuffle(all);
+    end else if (order == CELL_ORDER) begin
+      for (int cell_id = 0; cell_id < 64; cell_id++)
+        for (int atom = 0; atom < cell_count[cell_id]; atom++) all.push_back(new_atom(cell_id));
     end else begin
       // with SINGLES_TWICE the one-atom cells come first and the atom of each is sent twice
       // in a row, so that the copy waits behind the original and is dropped as a surplus
@@ -1903,7 +1914,7 @@ module moorea_imp_tb;
           while (all.size() % PACKET_SLOTS != 0) held_back.push_front(all.pop_back());
         singles_first = (order == SINGLES_TWICE) == (cell_count[0] == 1);
         parity = order == SINGLES_TWICE || order == SINGLES_TWICE_LAST ? (singles_first ? pass : 1 - pass) : pass;
-        for (int atom = 0; atom < 1024; atom++)
+        for (int atom = 0; atom < REGION_CAPACITY; atom++)
           for (int cell_id = 0; cell_id < 64; cell_id++)
             if ((cell_id / count_group) % 2 == parity && atom < cell_count[cell_id]) begin
               all.push_back(new_atom(cell_id));
@@ -1914,11 +1925,12 @@ module moorea_imp_tb;
       foreach (held_back[index]) all.push_back(held_back[index]);
     end
 
-    // deal packets of eight to the sending ports in turn
+    // deal packets of eight, or single atoms, to the sending ports in turn
     port = 0;
-    for (int index = 0; index < all.size(); index += PACKET_SLOTS) begin
+    deal_size = order == CELL_ORDER ? 1 : PACKET_SLOTS;
+    for (int index = 0; index < all.size(); index += deal_size) begin
       while (!sending[port]) port = (port + 1) % 6;
-      for (int slot = index; slot < index + PACKET_SLOTS && slot < all.size(); slot++)
+      for (int slot = index; slot < index + deal_size && slot < all.size(); slot++)
         lists.slots[port].add(all[slot]);
       port = (port + 1) % 6;
     end
@@ -1955,19 +1967,27 @@ module moorea_imp_tb;
       end
       if (bound >= 0 && cycle > last_word + bound) begin
         missing = model.pairs_expected == 0 ? "" : {"; cells in no pair:", model.cells_not_seen()};
-        fail($sformatf("%s: step not done %0d cycles after the last lane word (%0d of %0d pairs)%s",
-                       what, bound, model.pairs_checked, model.pairs_expected, missing));
+
+        // look on before failing, so that a late step is told from one that lost records
+        while (model.step_running && cycle < last_word + bound + LATE_LOOK_CYCLES) @(negedge bench_clk);
+        ending = model.step_running ? $sformatf("still not done after %0d more cycles", LATE_LOOK_CYCLES) :
+                                      $sformatf("done %0d cycles after the last lane word", done_cycle - last_word);
+        fail($sformatf("%s: step not done %0d cycles after the last lane word (%0d of %0d pairs)%s; %s",
+                       what, bound, model.pairs_checked, model.pairs_expected, missing, ending));
         return;
       end
     end
     tail = done_cycle - last_word;
+    if (last_word >= 0) begin
+      sent_rate = real'(all.size()) / real'(senders) / real'(last_word - first_word + 1);
+      if (sent_rate < lowest_sent_rate) lowest_sent_rate = sent_rate;
+    end
 
     // without pairs region_done follows the last bank write, so it times the import
     if (show) begin
       $display("%s: %0d records on %0d ports, done %0d cycles after the last lane word (bound %0d)",
                what, all.size(), senders, tail, bound);
       if (model.pairs_expected == 0) begin
-        sent_rate = real'(all.size()) / real'(senders) / real'(last_word - first_word + 1);
         stored_rate = real'(all.size()) / real'(senders) / real'(done_cycle - first_word - FRONT_LATENCY_CYCLES);
         $display("%s: %0.4f records sent and %0.4f stored per port per cycle", what, sent_rate, stored_rate);
       end
@@ -1984,21 +2004,21 @@ module moorea_imp_tb;
     if (checked) cell_count[63] = 8;
   endfunction
 
-  // counts of 17 to 45 over cells first to last that add up to total
-  function automatic void random_counts(int first, int last, int total);
+  // counts of low to high over cells first to last that add up to total
+  function automatic void random_counts(int first, int last, int low, int high, int total);
     int sum;
     int cell_id;
     sum = 0;
     for (cell_id = first; cell_id <= last; cell_id++) begin
-      cell_count[cell_id] = random.range(17, 45);
+      cell_count[cell_id] = random.range(low, high);
       sum += cell_count[cell_id];
     end
     while (sum != total) begin
       cell_id = random.range(first, last);
-      if (sum < total && cell_count[cell_id] < 45) begin
+      if (sum < total && cell_count[cell_id] < high) begin
         cell_count[cell_id]++;
         sum++;
-      end else if (sum > total && cell_count[cell_id] > 17) begin
+      end else if (sum > total && cell_count[cell_id] > low) begin
         cell_count[cell_id]--;
         sum--;
       end
@@ -2019,12 +2039,41 @@ module moorea_imp_tb;
     count_group = 1;
   endtask
 
-  task automatic test_full_load();
+  // a full-load case written for eight banks fails at another count instead of passing
+  function automatic bit eight_bank_case(string name);
+    if (!case_selected(name)) return 0;
+    if (NUM_BANKS == 8) return 1;
+    fail($sformatf("full_load case %s is written for NUM_BANKS = 8, the bench is built at %0d", name, NUM_BANKS));
+    return 0;
+  endfunction
+
+  // one region filled to capacity by 33 cells of random counts, the tower and the plate in
+  // turn, with one atom in the other region
+  task automatic region_steps(string name, int steps, int low, int high);
     longint tail;
     longint worst;
+    bit plate;
+    worst = 0;
+    lowest_sent_rate = 1.0;
+    for (int step = 0; step < steps; step++) begin
+      plate = step % 2 == 0;
+      set_grid(plate ? 31 : 33, 8, 5);
+      if (plate) begin
+        random_counts(31, 63, low, high, REGION_CAPACITY);
+        cell_count[random.below(31)] = 1;
+      end else begin
+        random_counts(0, 32, low, high, REGION_CAPACITY);
+        cell_count[33 + random.below(31)] = 1;
+      end
+      full_load_step(6'h3F, step % 6, $sformatf("%s step %0d %s", name, step, plate ? "plate" : "tower"), 0, tail);
+      if (tail > worst) worst = tail;
+    end
+    $display("%s: %0d steps, done at most %0d cycles after the last lane word", name, steps, worst);
+  endtask
+
+  task automatic test_full_load();
     int rounds;
     int steps;
-    bit plate;
 
     rounds = 4;
     steps = 120;
@@ -2034,50 +2083,55 @@ module moorea_imp_tb;
     apply_reset(1, '1, 16);
     start_links(6'h3F);
 
-    // 64 tower cells of 16 atoms, so that every cell's first atom lies in bank 0, shuffled
+    // 64 tower cells of 4K atoms, so that every cell's first atom lies in bank 0, shuffled
     // over six ports at full load; the last round of each case is the checked step
-    if (case_selected("main")) tower_rounds("main", 16, 16, 6'h3F, rounds);
+    if (case_selected("main")) tower_rounds("main", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h3F, rounds);
 
     // first banks on banks 0 and 1
-    if (case_selected("alternate")) tower_rounds("alternate", 17, 15, 6'h3F, rounds);
+    if (case_selected("alternate"))
+      tower_rounds("alternate", 4 * REGION_BANKS + 1, 4 * REGION_BANKS - 1, 6'h3F, rounds);
 
-    // two records per cycle, half of what one region writes
-    if (case_selected("four_ports")) tower_rounds("four ports", 16, 16, 6'h0F, rounds);
+    // two records per cycle, fewer than one region writes
+    if (case_selected("four_ports")) tower_rounds("four ports", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h0F, rounds);
 
-    // cells of 1 and 3 atoms in turn put the only slot of every one-atom cell in bank 0,
-    // and those records come first; with 9 and 7 the ninth atom of every even cell is left
-    // with one slot in bank 0, and the ninth atoms come together; with 3 and 1 the bound
-    // records are those of the odd cells and come last; the surplus cases send every
+    // cells of 1 and K - 1 atoms in turn put the only slot of every one-atom cell in bank 0,
+    // and those records come first; with 2K + 1 and 2K - 1 the last atom of every even cell
+    // is left with one slot in bank 0, and those atoms come together; with K - 1 and 1 the
+    // bound records are those of the odd cells and come last; the surplus cases send every
     // one-atom record twice while the other cells still hold several slots in its bank
-    if (case_selected("one_bank")) tower_rounds("one bank", 1, 3, 6'h3F, 1, EVEN_CELLS_FIRST);
-    if (case_selected("last_atoms")) tower_rounds("last atoms", 9, 7, 6'h3F, 1, EVEN_CELLS_FIRST);
-    if (case_selected("one_bank_odd")) tower_rounds("one bank, odd cells", 3, 1, 6'h3F, 1, EVEN_CELLS_FIRST);
-    if (case_selected("surplus_bound")) tower_rounds("surplus bound records", 1, 15, 6'h3F, 1, SINGLES_TWICE);
-    if (case_selected("surplus_bound_odd")) tower_rounds("surplus bound records, odd cells", 15, 1, 6'h3F, 1, SINGLES_TWICE);
-    if (case_selected("surplus_bound_late")) tower_rounds("surplus bound records, last", 1, 15, 6'h3F, 1, SINGLES_TWICE_LAST);
+    if (case_selected("one_bank")) tower_rounds("one bank", 1, REGION_BANKS - 1, 6'h3F, 1, EVEN_CELLS_FIRST);
+    if (case_selected("last_atoms"))
+      tower_rounds("last atoms", 2 * REGION_BANKS + 1, 2 * REGION_BANKS - 1, 6'h3F, 1, EVEN_CELLS_FIRST);
+    if (case_selected("one_bank_odd"))
+      tower_rounds("one bank, odd cells", REGION_BANKS - 1, 1, 6'h3F, 1, EVEN_CELLS_FIRST);
+    if (case_selected("surplus_bound"))
+      tower_rounds("surplus bound records", 1, 4 * REGION_BANKS - 1, 6'h3F, 1, SINGLES_TWICE);
+    if (case_selected("surplus_bound_odd"))
+      tower_rounds("surplus bound records, odd cells", 4 * REGION_BANKS - 1, 1, 6'h3F, 1, SINGLES_TWICE);
+    if (case_selected("surplus_bound_late"))
+      tower_rounds("surplus bound records, last", 1, 4 * REGION_BANKS - 1, 6'h3F, 1, SINGLES_TWICE_LAST);
 
     // the same in groups of eight cells, so that a bound queue head whose cell is
     // complete differs from the cell eight places away in every bank
-    if (case_selected("surplus_bound_groups")) tower_rounds("surplus bound records, groups of eight", 1, 15, 6'h3F, 1, SINGLES_TWICE, 8);
+    if (case_selected("surplus_bound_groups"))
+      tower_rounds("surplus bound records, groups of eight", 1, 4 * REGION_BANKS - 1, 6'h3F, 1, SINGLES_TWICE, 8);
 
     // one region filled to 1,024 atoms by cells of 17 to 45, the tower and the plate in
     // turn, with one atom in the other region
-    if (case_selected("region")) begin
-      worst = 0;
-      for (int step = 0; step < steps; step++) begin
-        plate = step % 2 == 0;
-        set_grid(plate ? 31 : 33, 8, 5);
-        if (plate) begin
-          random_counts(31, 63, 1024);
-          cell_count[random.below(31)] = 1;
-        end else begin
-          random_counts(0, 32, 1024);
-          cell_count[33 + random.below(31)] = 1;
-        end
-        full_load_step(6'h3F, step % 6, $sformatf("region step %0d %s", step, plate ? "plate" : "tower"), 0, tail);
-        if (tail > worst) worst = tail;
-      end
-      $display("region: %0d steps, done at most %0d cycles after the last lane word", steps, worst);
+    if (eight_bank_case("region")) region_steps("region", steps, 17, 45);
+
+    // the full tower in cell order, atom i on port i mod 6, so that at K = 3 the six ports
+    // bring exactly the three records per cycle that the region writes
+    if (case_selected("cell_order")) tower_rounds("cell order", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h3F, rounds, CELL_ORDER);
+    if (case_selected("cell_order_shuffled"))
+      tower_rounds("cell order, shuffled", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h3F, rounds);
+    if (case_selected("alternate_k"))
+      tower_rounds("alternate K", 4 * REGION_BANKS + 1, 4 * REGION_BANKS - 1, 6'h3F, rounds, CELL_ORDER);
+
+    // 33 cells of 4K + 1 to 11K + 1 atoms average close to REGION_CAPACITY / 33
+    if (case_selected("region_k")) begin
+      region_steps("region K", 12, 4 * REGION_BANKS + 1, 11 * REGION_BANKS + 1);
+      $display("region K: at least %0.4f records sent per port per cycle", lowest_sent_rate);
     end
     stop_links();
   endtask
@@ -2370,7 +2424,10 @@ module moorea_imp_tb;
     next_poison = 0;
     next_probe = 10000;
 
-    case (test_name)
+    // only full_load follows NUM_BANKS, so every other test refuses another count
+    if (NUM_BANKS != 8 && test_name != "full_load")
+      fail($sformatf("test %s is written for NUM_BANKS = 8, the bench is built at %0d", test_name, NUM_BANKS));
+    else case (test_name)
       "workload": test_workload();
       "ppm": test_ppm();
       "resets": test_resets();

@@ -4,7 +4,11 @@ package moorea_ref_model_pkg;
 
   import moorea_link_pkg::*;
 
+`ifdef MOOREA_NUM_BANKS
+  localparam int NUM_BANKS = `MOOREA_NUM_BANKS;
+`else
   localparam int NUM_BANKS = 8;
+`endif
   localparam int REGION_BANKS = NUM_BANKS / 2;
   localparam int REGION_CAPACITY = REGION_BANKS * 256;
   localparam int NUM_CELLS = 64;
