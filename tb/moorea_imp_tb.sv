@@ -358,6 +358,11 @@ module moorea_imp_tb;
     return case_name == "" || case_name == name;
   endfunction
 
+  // cases that run only when named, so that a run without +case keeps its length
+  function automatic bit case_named(string name);
+    return case_name == name;
+  endfunction
+
   function automatic void finish_run();
     $display("BENCH FAIL %s: %0d bench, %0d model and %0d stream errors",
              test_name, errors, model.errors, monitor.errors());
@@ -2122,14 +2127,14 @@ module moorea_imp_tb;
 
     // the full tower in cell order, atom i on port i mod 6, so that at K = 3 the six ports
     // bring exactly the three records per cycle that the region writes
-    if (case_selected("cell_order")) tower_rounds("cell order", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h3F, rounds, CELL_ORDER);
-    if (case_selected("cell_order_shuffled"))
+    if (case_named("cell_order")) tower_rounds("cell order", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h3F, rounds, CELL_ORDER);
+    if (case_named("cell_order_shuffled"))
       tower_rounds("cell order, shuffled", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h3F, rounds);
-    if (case_selected("alternate_k"))
+    if (case_named("alternate_k"))
       tower_rounds("alternate K", 4 * REGION_BANKS + 1, 4 * REGION_BANKS - 1, 6'h3F, rounds, CELL_ORDER);
 
     // 33 cells of 4K + 1 to 11K + 1 atoms average close to REGION_CAPACITY / 33
-    if (case_selected("region_k")) begin
+    if (case_named("region_k")) begin
       region_steps("region K", 12, 4 * REGION_BANKS + 1, 11 * REGION_BANKS + 1);
       $display("region K: at least %0.4f records sent per port per cycle", lowest_sent_rate);
     end
