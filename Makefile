@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: ci ci-signoff ci-early ci-flow model four-state four-state-bad scan-shift scan-shift-bad handoff signoff clean clock-trees
+.PHONY: ci ci-signoff ci-early ci-flow model four-state four-state-bad scan-shift scan-shift-bad handoff signoff clean clock-trees bench-banks-6
 
 # every landing: lock, design, bench, coverage and mutants beside the flow through
 # detailed placement, then the early constraint check, the floorplan check and the
@@ -85,6 +85,38 @@ scan-shift-bad:
 
 four-state:
 	tests/four_state/run.sh
+
+# the bench at NUM_BANKS = 6 on the full_load cases that scale with K, the four seeds of a
+# case side by side; a run fails unless it prints BENCH PASS and no BENCH FAIL
+BANKS_6 = build/bench_banks_6
+BANKS_6_CASES = main alternate four_ports one_bank last_atoms one_bank_odd surplus_bound surplus_bound_odd \
+	surplus_bound_late surplus_bound_groups cell_order cell_order_shuffled alternate_k region_k
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+bench-banks-6:
+	mkdir -p $(BANKS_6)/runs
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module moorea_imp_tb -O2 \
+		+define+MOOREA_NUM_BANKS=6 $(BENCH_FILES) rtl/models/*.sv tests/four_state/ICGx1_ASAP7_75t_R.v \
+		--Mdir $(BANKS_6)/obj > $(BANKS_6)/build.log 2>&1 || { grep -m 5 Error $(BANKS_6)/build.log; exit 1; }
+	status=0; \
+	for name in $(BANKS_6_CASES); do \
+		for seed in 1 2 3 4; do \
+			timeout 300 $(BANKS_6)/obj/Vmoorea_imp_tb +test=full_load +case=$$name +seed=$$seed \
+				> $(BANKS_6)/runs/$$name.$$seed.log 2>&1 & \
+		done; \
+		wait; \
+		for seed in 1 2 3 4; do \
+			log=$(BANKS_6)/runs/$$name.$$seed.log; \
+			if grep -q 'BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+				echo "$$name seed $$seed: FAIL"; \
+				grep -m 3 'BENCH FAIL' $$log; \
+				status=1; \
+			else \
+				echo "$$name seed $$seed: pass"; \
+			fi; \
+		done; \
+	done; \
+	exit $$status
 
 four-state-bad:
 	tests/four_state/run.sh --bad
