@@ -2121,12 +2121,11 @@ module moorea_imp_tb;
     if (case_selected("surplus_bound_groups"))
       tower_rounds("surplus bound records, groups of eight", 1, 4 * REGION_BANKS - 1, 6'h3F, 1, SINGLES_TWICE, 8);
 
-    // one region filled to 1,024 atoms by cells of 17 to 45, the tower and the plate in
-    // turn, with one atom in the other region
+    // cells of 17 to 45 atoms filling 1,024
     if (eight_bank_case("region")) region_steps("region", steps, 17, 45);
 
-    // the full tower in cell order, atom i on port i mod 6, so that at K = 3 the six ports
-    // bring exactly the three records per cycle that the region writes
+    // the full tower in cell order with atom i on port i mod 6, or shuffled, where at K = 3
+    // six ports at full load bring exactly the three records per cycle that a region writes
     if (case_named("cell_order")) tower_rounds("cell order", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h3F, rounds, CELL_ORDER);
     if (case_named("cell_order_shuffled"))
       tower_rounds("cell order, shuffled", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h3F, rounds);
