@@ -923,11 +923,11 @@ plate atom pair of the configured cells exactly once. Its runs are listed below.
        transfer
    * - full_load
      - full link load on six or four ports into one region with the first slots of
-       every cell in one bank (64 cells of 16 atoms, counts of 17 and 15 in turn),
-       records bound to one bank coming together (cells of 1 and 3 atoms, of 9 and 7),
-       one-atom records sent twice (cells of 1 and 15 atoms in turn and in groups of
-       eight), and regions filled to 1,024 atoms by cells of random counts, over many
-       steps
+       every cell in one bank (64 cells of 4K atoms, counts of 4K + 1 and 4K - 1 in
+       turn, shuffled or in cell order), records bound to one bank coming together
+       (cells of 1 and K - 1 atoms, of 2K + 1 and 2K - 1), one-atom records sent twice
+       (cells of 1 and 4K - 1 atoms in turn and in groups of eight), and regions filled
+       to K x 256 atoms by cells of random counts, over many steps
    * - late_records
      - a surplus record that arrives after its step has ended, at a port in the mask
        and at a port outside it, a surplus record still on its way to its FIFO at
@@ -957,6 +957,61 @@ plate atom pair of the configured cells exactly once. Its runs are listed below.
        record's front path of 26 cycles (19 + 7, see the ports manual, section
        Latencies) and the 2 cycles from bank read to the pins
      - at most 5
+
+The testbench is built at ``NUM_BANKS`` = 8, and defining ``MOOREA_NUM_BANKS`` builds
+it at another count. There only full_load runs, and every other test fails at once, as
+does the full_load case ``region`` (1,024 atoms). The other full_load cases take their
+counts from K as listed below, so at 8 they are the cases above. At K = 3 six ports at
+full load bring exactly the three records per cycle that a region writes, and ``make
+bench-banks-6`` runs these cases at ``NUM_BANKS`` = 6 with seeds 1 to 4. Every case but
+``region_k`` fills 64 tower cells, and its last step is checked, with cell 63 turned
+into a plate cell of eight atoms so that the pairs show every stored tower record. In
+the other steps no plate cell expects atoms, and the rise of ``region_done`` within the
+bound shows that every record was stored. The cases ``cell_order``,
+``cell_order_shuffled``, ``alternate_k`` and ``region_k`` run only when named with
+``+case``, so that a full_load run without it keeps its length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - full_load case
+     - Cells
+     - Order and ports
+   * - ``main``
+     - 4K atoms each, the region full
+     - shuffled, packets of eight dealt to six ports in turn
+   * - ``alternate``
+     - 4K + 1 and 4K - 1 atoms in turn
+     - as ``main``
+   * - ``four_ports``
+     - as ``main``
+     - as ``main`` on ports 0 to 3
+   * - ``one_bank``, ``one_bank_odd``
+     - 1 and K - 1 atoms in turn, or K - 1 and 1
+     - even cells first, one atom of each cell per round
+   * - ``last_atoms``
+     - 2K + 1 and 2K - 1 atoms in turn
+     - as ``one_bank``
+   * - ``surplus_bound``, ``surplus_bound_odd``, ``surplus_bound_late``,
+       ``surplus_bound_groups``
+     - 1 and 4K - 1 atoms in turn (4K - 1 and 1 in ``surplus_bound_odd``), or in
+       groups of eight cells
+     - one-atom records sent twice in a row, first or last
+   * - ``cell_order``
+     - as ``main``
+     - cell by cell, atom i of the sequence on port i mod 6, each port in full
+       packets back to back
+   * - ``cell_order_shuffled``
+     - as ``main``
+     - as ``main``
+   * - ``alternate_k``
+     - as ``alternate``, the region full
+     - as ``cell_order``
+   * - ``region_k``
+     - 33 cells of 4K + 1 to 11K + 1 atoms that add up to K x 256, tower and plate
+       in turn, one atom in the other region, 12 steps
+     - as ``main``
 
 Two Murphi models check the protocols at the smallest size at which requests collide.
 They run outside CI with ``make model``. The port protocol model covers lock, deskew,
