@@ -5,14 +5,16 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: ci ci-signoff ci-early ci-flow model four-state four-state-bad scan-shift scan-shift-bad handoff signoff clean clock-trees bench-banks-6
+.PHONY: ci ci-signoff ci-placed ci-early ci-flow model four-state four-state-bad scan-shift scan-shift-bad handoff signoff clean clock-trees bench-banks-6
 
-# every landing: lock, design, bench, coverage and mutants beside the flow through
-# detailed placement, then the early constraint check, the floorplan check and the
-# four-state reset simulation
+# every landing: lock, design, bench, coverage and mutants, the four-state reset
+# simulation and the bench at NUM_BANKS = 6 beside the flow through detailed placement,
+# which is followed by the early constraint check and the floorplan check
 ci:
-	$(MAKE) -j 2 ci-signoff ci-flow
-	$(MAKE) ci-early floorplan_check four-state
+	$(MAKE) -j 4 ci-signoff ci-placed four-state bench-banks-6
+
+ci-placed: ci-flow
+	$(MAKE) -j 2 ci-early floorplan_check
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
@@ -20,8 +22,13 @@ ci-signoff:
 # global placement leaves a few cells in the notch until legalization, so the checks
 # read the detailed placement, which costs about three minutes more; the placement timing
 # repair is left to the flow, because its run time follows the timing of the netlist
+# CI places without the routability and timing passes of global placement, which took 30
+# of its 33 minutes in run r25 and change nothing that the checks read; a trial of the
+# layout's placement sets MOOREA_CI_PLACE empty
+MOOREA_CI_PLACE ?= GPL_ROUTABILITY_DRIVEN=0 GPL_TIMING_DRIVEN=0
+
 ci-flow: floorplan
-	$(ORFS) do-place
+	$(ORFS) $(MOOREA_CI_PLACE) do-place
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(MOOREA_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early

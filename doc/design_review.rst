@@ -198,8 +198,8 @@ capacity, steps, backpressure, full_load and late_records.
        record FIFO overflowed and the step never ended. Counts of 17 and 15 in turn,
        four ports, and one region filled by cells of random counts failed the same way.
      - high
-     - A record takes a free slot of its cell in any bank (within two rounds of K
-       slots, see T8). Each FIFO head chooses the first open bank from a start spread
+     - A record takes a free slot of its cell in any bank (within three rounds of K
+       slots, see T8 and T10). Each FIFO head chooses the first open bank from a start spread
        by its rank (fuller FIFOs first, then round robin), and each bank grants the
        highest-ranked head that chose it. The order of a cell's atoms in
        its slots is free. A record left with one open bank that does not get it at
@@ -256,7 +256,8 @@ capacity, steps, backpressure, full_load and late_records.
        looked up a cycle ahead from the state with that cycle's updates and
        registered, and a granted entry leaves its FIFO in the next cycle while the
        entry behind it is the head. A head is bound to one bank only in its cell's last
-       two rounds, where the flags cover every slot left.
+       two rounds, where the flags cover every slot left. T10 replaced the flags by
+       counts over three rounds.
      - full_load (every case, two seeds), capacity (one cell from six ports),
        workload; synthesis and placement of runs r24 and r25
    * - T9
@@ -272,3 +273,21 @@ capacity, steps, backpressure, full_load and late_records.
        first record of a step may be sampled one cycle after ``region_done`` falls at
        the earliest.
      - late_records (in_transport, behind_commit), steps
+   * - T10
+     - At ``NUM_BANKS`` = 6 a region writes three records per cycle, exactly what six
+       ports bring at full link load, and 64 cells of 12 atoms sent in cell order (atom
+       i on port i mod 6), shuffled, or with counts of 13 and 11 lost records. The
+       lookup of a head's open banks trails the cell by a cycle and showed only its
+       current round and the next, so a cell that had just moved on two rounds showed
+       one open bank while a whole round was free. Heads also chose their banks
+       independently, so a head with every bank open took the only bank of another,
+       and a bank stayed idle. Each idle bank cycle added a record to the FIFOs until
+       one overflowed.
+     - high
+     - Three rounds per cell, with a flag per round and bank, and the lookup taken
+       before the round move. Each head names a second choice that a bank with no first
+       choice grants, and a head that waits to move aside still asks for its bank. A
+       bound queue head holds its bank against FIFO heads only from the cycle in which
+       it asks.
+     - full_load at ``NUM_BANKS`` = 6 (``make bench-banks-6``, 14 cases, seeds 1 to 4),
+       full_load at 8 and 10

@@ -531,7 +531,7 @@ Requests that meet
    * - ports competing for one bank
      - A FIFO head may take a free slot of its cell in any bank of the region, within
        the group of K consecutive slots of the cell (counted from its base) that holds
-       its lowest free slot and the group after it. Up to K heads with free slots
+       its lowest free slot and the two groups after it. Up to K heads with free slots
        in every bank take different banks in one cycle. Each bank takes one record per
        cycle, and a head that does not get a bank asks again in the next cycle. A
        record whose cell has its remaining slots in one bank only, and that does not

@@ -179,49 +179,61 @@ Which slot a record takes is decided when it is granted a bank. Slot k of a cell
 counted from its base, lies in round k / K, and a round holds one slot of the cell in
 every bank of its region, except that the cell's last round may be partial. The
 allocator keeps, for every cell, the number of rounds ahead of it, the row of its
-current round and two flags per bank that mark the slots taken in the current round
-and in the round after it, all loaded in the cycle after activation. A granted record
-takes the first free slot of its bank within these two rounds, and the round moves on
-when every slot of it is taken. The row follows from the current round's row, the flag
-and whether the bank lies before the base's bank. A cell thus needs 26 flops at K = 4
-instead of a count and a row pointer per bank, and the completion tracker takes its
-complete flag from the same state.
+current round and, per bank, three flags that mark the slots taken in the current
+round and in the two rounds after it, all loaded in the cycle after activation. A
+granted record takes the first free slot of its bank within these three rounds, and the
+round moves on when every slot of it is taken. The row follows from the current round's
+row, the bank's flags and whether the bank lies before the base's bank. A cell thus
+needs 30 flops at K = 4 instead of a count and a row pointer per bank, and the
+completion tracker takes its complete flag from the same state.
 
 Every FIFO head that holds a committed atom record asks for a bank while a step runs.
-Its open banks are the banks in which its cell has a free slot within its two rounds.
+Its open banks are the banks in which its cell has a free slot within its three rounds.
 The open banks of the two entries at the front of each FIFO are looked up one cycle
-ahead, from the cell state with that cycle's updates applied, and registered, so that
-the grant starts from flops. Only the grants of the cycle before are then missing, and
-a bank granted to the same cell in that cycle stays open only if it had two free slots.
-Each grant takes one slot, so a cell that gets K records in every cycle still sees K
-free slots. A head whose cell is complete is dropped. A head with no open bank whose
-cell is not complete waits, which happens only while the cell's round moves on.
-The heads of one region are ranked, ports whose record FIFO
-holds 10 or more slots first, then the others in a round-robin order whose start moves
-by one port every cycle. Each head chooses the first open bank at or after its rank
-plus a start bank that moves by one bank every cycle, so up to K heads with every bank
-open choose different banks. Each bank grants the highest-ranked head that chose it. A
-granted head leaves its FIFO in the next cycle, and in that cycle the entry behind it
-is the head, so the grant reaches one register per port and a port still takes one
-record per cycle, twice its arrival rate. A head that is not granted asks again in the
-next cycle.
+ahead, from the flags with that cycle's grants applied but before the round move that
+they may cause, and registered, so that the grant starts from flops. A round move only
+drops a round that is fully taken, so every free slot in the looked-up rounds is still
+within the cell's three rounds in the next cycle. Only the grants of the cycle before
+are then missing, and a bank granted to the same cell in that cycle stays open only if
+it had two free slots. Three rounds are needed because the lookup trails the cell by a
+cycle. At K = 3 a cell that takes K records in each of two cycles moves on two rounds,
+and with two rounds in view its heads would see one bank open although a whole round
+is free. A head whose cell is complete is dropped. A head with no open bank whose cell
+is not complete waits, which happens only while the cell is a whole window ahead in
+every bank that it could use.
 
-A head whose cell is in its last two rounds and has free slots in one bank only is
-bound to that bank, because the flags then cover every slot that the cell has left. It
-asks for the bank once. If a bound queue head already holds that bank, or the head has
-waited a cycle, it moves into its port's bound queue of 4 entries instead, so that the
+The heads of one region are ranked, ports whose record FIFO holds 10 or more slots
+first, then the others in a round-robin order whose start moves by one port every
+cycle. Each head takes the first of its open banks, less those that asking bound queue
+heads hold, at or after its rank plus a start bank that moves by one bank every cycle,
+so up to K heads with every bank open choose different banks. As its second choice it
+names the first of them found the other way round from the same start. Each bank grants
+the highest-ranked head that chose it first. A bank that no head chose first grants the
+lowest-ranked head that chose it second, which is the one least likely to have won its
+first choice, and a head that wins both takes its first choice. At K = 3 a region has
+no spare write at full link load, and an RTL without second choices overflowed a FIFO
+in one of eight runs of the full-load cases at K = 3. A granted head leaves its FIFO in the next cycle, and in that cycle the entry behind it is
+the head, so the grant reaches one register per port and a port still takes one record
+per cycle, twice its arrival rate. A head that is not granted asks again in the next
+cycle.
+
+A head whose cell is in its last three rounds and has free slots in one bank only is
+bound to that bank, because the flags then cover every slot that the cell has left. If
+an asking bound queue head already holds that bank, or the head has waited a cycle and
+is not granted now, it moves into its port's bound queue of 4 entries instead, so that the
 records behind it go on to the other banks. Each bank first serves the bound queue heads
-that hold it, in the same rank order, and a FIFO head never chooses a bank that a bound
-queue head holds. The open bank of a bound queue head is looked up and registered like
-that of a FIFO head, so a bound record asks from its second cycle at the queue head. A
-granted bound record leaves its queue in the cycle after the grant, so a queue delivers
-at most one record every 2 cycles. A bound record whose bank
-has no free slot when it reaches the queue head is dropped like any record of a
-complete cell. The bound queues belong to the
+that ask for it, in the same rank order, and a FIFO head never chooses a bank that an
+asking bound queue head holds. The open bank of a bound queue head is looked up and
+registered like that of a FIFO head, so a bound record asks from its second cycle at the
+queue head, and the bank is open to FIFO heads in its first. The lookup gives only
+whether the bank has a free slot, so a bound record whose bank was granted to its cell
+in the cycle before waits a cycle. A granted bound record
+leaves its queue in the cycle after the grant, so a queue delivers at most one record
+every 2 cycles. A bound record whose bank has no free slot when it reaches the queue
+head is dropped like any record of a complete cell. The bound queues belong to the
 running step, so activation empties them, and a bound record that is still waiting when
-no step runs is dropped. Before its last two rounds, a cell with free slots in one
-bank only has that bank's slot left in its current round, and the round moves on as
-soon as it is taken, so such a head waits at its FIFO head.
+no step runs is dropped. Before its last three rounds, a cell with free slots in one
+bank only is a whole window ahead in the others, so such a head waits at its FIFO head.
 
 Each record FIFO entry carries a stale bit. Activation sets the bit in every entry, and
 a record written in the activation cycle or in the 15 cycles after it is written with

@@ -39,14 +39,15 @@ module bank_allocator #(
 
   // Slot k of a cell, counted from its base, lies in round k / K. A round holds one slot
   // of the cell in every bank of its region, except the cell's last round, which may be
-  // partial. Records take the free slots of the cell's current round and of the round
-  // after it, in any bank, and the round moves on when its slots are taken. A cell thus
-  // keeps a round count and two flags per bank instead of a count per bank.
+  // partial. Records take the free slots of the cell's current round and of the two rounds
+  // after it, in any bank, and the round moves on when its slots are taken. A granted
+  // record takes the next slot of its bank, so a cell keeps a round count and, per bank,
+  // one flag for each of its three rounds, set from the current round on.
   logic [63:0][9:0]        rounds_ahead;
   logic [63:0][7:0]        row;
-  logic [63:0][1:0][K-1:0] taken_rounds;
+  logic [63:0][2:0][K-1:0] taken_rounds;
 
-  // grants of the cycle before, applied to the rounds in this cycle
+  // grants of the cycle before, applied to the flags in this cycle
   logic [NUM_BANKS-1:0][63:0] bank_cell_select;
   logic [63:0][K-1:0]         granted;
 
@@ -61,17 +62,17 @@ module bank_allocator #(
     end
   end
 
-  // free slots of every cell, from its state with the grants of the cycle before applied
-  // A bank is open once if the cell has one free slot in it within its two rounds, and
-  // twice if it has two. Only the grants of this cycle are then missing, and each of them
-  // takes one slot, so K free slots are in view for a cell that gets K records in every
-  // cycle.
+  // free slots of every cell, from its flags with the grants of the cycle before applied
+  // A bank is open once if the cell has one free slot in it within its three rounds, and
+  // twice if it has two. The rounds are those before the move that these grants may cause,
+  // which keeps the move out of the lookup. Only the grants of this cycle are then
+  // missing, and each of them takes one slot.
   logic [63:0][K-1:0]        open_once;
   logic [63:0][K-1:0]        open_twice;
   logic [63:0]               last_rounds;
   logic [63:0][K-1:0]        row_carry;
   logic [63:0]               complete;
-  logic [63:0][1:0][K-1:0]   taken_next;
+  logic [63:0][2:0][K-1:0]   taken_next;
 
   always_comb begin
     for (int c = 0; c < 64; c++) begin
@@ -79,13 +80,10 @@ module bank_allocator #(
       logic [BANK_BITS:0] base_bank;
       logic [9:0]         ahead;
       logic               full;
-      logic               full_next;
-      logic               last_next;
       logic [K-1:0]       in_last;
       logic [2:0][K-1:0]  slot;
-      logic [1:0][K-1:0]  slot_next;
-      logic [1:0][K-1:0]  taken_after;
-      logic [1:0][K-1:0]  free;
+      logic [2:0][K-1:0]  taken_after;
+      logic [2:0][K-1:0]  free;
 
       // rounds_ahead counts the whole rounds from the current one, and goes below zero
       // when the cell is complete
@@ -101,33 +99,23 @@ module bank_allocator #(
       end
       full = ahead[9] || (ahead == '0 && last_slots == '0);
 
-      // a grant takes the first round with a free slot in its bank, and the round moves
-      // on when every slot of it is taken
+      // a grant takes the first round whose slot in its bank is free
       taken_after[0] = taken_rounds[c][0] | granted[c];
       taken_after[1] = taken_rounds[c][1] | (granted[c] & taken_rounds[c][0]);
+      taken_after[2] = taken_rounds[c][2] | (granted[c] & taken_rounds[c][1]);
+      free = slot & ~taken_after;
+      open_once[c] = free[0] | free[1] | free[2];
+      open_twice[c] = (free[0] & slot[1]) | (free[1] & slot[2]);
+
+      // the round moves on when every slot of it is taken
       complete[c] = (taken_after[0] | ~slot[0]) == '1 && !full;
+      taken_next[c] = complete[c] ? {K'(0), taken_after[2:1]} : taken_after;
 
-      if (complete[c]) begin
-        slot_next = slot[2:1];
-        taken_next[c] = {K'(0), taken_after[1]};
-        full_next = ahead == '0 || (ahead == 10'd1 && last_slots == '0);
-      end else begin
-        slot_next = slot[1:0];
-        taken_next[c] = taken_after;
-        full_next = full;
-      end
-
-      // the last-rounds flag is taken before the round moves on, which holds a cell back
-      // from binding for one cycle at most and keeps the round move out of the lookup
-      last_next = ahead[9] || ahead <= (last_slots == '0 ? 10'd2 : 10'd1);
-
-      free = slot_next & ~taken_next[c];
-      open_once[c] = free[0] | free[1];
-      open_twice[c] = free[0] & free[1];
-      last_rounds[c] = last_next;
+      // every slot of the cell lies within its three rounds
+      last_rounds[c] = ahead[9] || ahead <= (last_slots == '0 ? 10'd3 : 10'd2);
 
       // every slot granted once the grants of this cycle are applied
-      cell_granted[c] = full_next || (last_next && free == '0);
+      cell_granted[c] = last_rounds[c] && open_once[c] == '0;
     end
   end
 
@@ -147,19 +135,20 @@ module bank_allocator #(
     end
   end
 
-  // row of each granted record, from the round state before the grant is applied
+  // row of each granted record, from the flags before the grant is applied
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [7:0] base;
       logic       carry;
-      logic       later;
+      logic [1:0] later;
       base = '0;
       carry = 1'b0;
-      later = 1'b0;
+      later = '0;
       for (int c = 0; c < 64; c++) begin
         base = base | (row[c] & {8{bank_cell_select[b][c]}});
         carry = carry | (row_carry[c][b % K] & bank_cell_select[b][c]);
-        later = later | (taken_rounds[c][0][b % K] & bank_cell_select[b][c]);
+        later = later | ({taken_rounds[c][1][b % K], taken_rounds[c][0][b % K] & !taken_rounds[c][1][b % K]} &
+                         {2{bank_cell_select[b][c]}});
       end
       bank_row[b] = base + 8'(carry) + 8'(later);
     end
@@ -197,6 +186,11 @@ module bank_allocator #(
     end
   end
 
+  // a copy of the grant registers for the pending compares, so that the compares start
+  // from flops without the load of the cell decode
+  (* keep *) logic [NUM_BANKS-1:0]      pending_granted;
+  (* keep *) logic [NUM_BANKS-1:0][5:0] pending_cell;
+
   // banks open to each head
   // The lookup trails the grants by a cycle, so a bank granted to the same cell in the
   // cycle before stays open only if it was open twice.
@@ -219,8 +213,8 @@ module bank_allocator #(
         logic [1:0] same;
         // both fifo entries are compared, and the take register only picks the result
         for (int head = 0; head < 2; head++) begin
-          same[head] = (bank_granted[j] && bank_cell[j] == fifo_cell[port][head]) ||
-                       (bank_granted[K + j] && bank_cell[K + j] == fifo_cell[port][head]);
+          same[head] = (pending_granted[j] && pending_cell[j] == fifo_cell[port][head]) ||
+                       (pending_granted[K + j] && pending_cell[K + j] == fifo_cell[port][head]);
         end
         pending = same[taken[port]];
         open_bank[port][j] = twice[j] || (once[j] && !pending);
@@ -228,25 +222,27 @@ module bank_allocator #(
     end
   end
 
-  // bound queue heads hold their banks against fifo heads
+  // bound queue heads hold their banks against fifo heads from the cycle in which they ask
+  logic [5:0]           bound_looked;
   logic [NUM_BANKS-1:0] bound_busy;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bound_busy[b] = 1'b0;
       for (int port = 0; port < 6; port++) begin
-        bound_busy[b] = bound_busy[b] | (bound_valid[port] & bound_bank[port][b]);
+        bound_busy[b] = bound_busy[b] | (bound_valid[port] & bound_looked[port] & bound_bank[port][b]);
       end
     end
   end
 
-  // A head with one open bank in the cell's last two rounds has its slots in that bank
-  // only. It asks for the bank once. If that bank is held by a bound queue head, or the
-  // head has already waited a cycle, it moves to its port's bound queue instead, so that
-  // it holds up neither the records behind it nor the other banks. Before the last two
-  // rounds a single open bank means that the round ends with that slot, and the head
+  // A head with one open bank in the cell's last three rounds has its slots in that bank
+  // only. If that bank is held by a bound queue head, or the head has already waited a
+  // cycle and is not granted now, it moves to its port's bound queue, so that it holds up
+  // neither the records behind it nor the other banks. Before the last three rounds a
+  // single open bank means that the other banks are a whole window ahead, and the head
   // waits for it.
   logic [5:0] single_bank;
+  logic [5:0] move_wanted;
 
   always_comb begin
     for (int port = 0; port < 6; port++) begin
@@ -255,38 +251,34 @@ module bank_allocator #(
       for (int j = 0; j < K; j++) begin
         move_bank[port][K * 32'(head_region[port]) + j] = open_bank[port][j];
       end
-      move_aside[port] = candidate[port] && single_bank[port] && last_head[port] && bound_room[port] &&
-                         (waited[port] || (move_bank[port] & bound_busy) != '0);
+      move_wanted[port] = candidate[port] && single_bank[port] && last_head[port] && bound_room[port] &&
+                          (waited[port] || (move_bank[port] & bound_busy) != '0);
     end
   end
 
   // bound queue heads, each asking for its own bank
-  // A bound record is in its cell's last two rounds, so its slot flags are exact, and a
-  // closed bank means that its cell is complete. The lookup of a queue head is registered
-  // like that of a fifo head, so a record asks from its second cycle at the queue head.
+  // A bound record is in its cell's last three rounds, so its slot flags are exact, and
+  // a closed bank means that its cell is complete. The lookup of a queue head is
+  // registered like that of a fifo head, so a record asks from its second cycle at the
+  // queue head. It looks up only whether its bank has a free slot, so a head whose bank
+  // was granted to its cell in the cycle before waits a cycle for the lookup to catch up.
   logic [5:0]                bound_once;
-  logic [5:0]                bound_twice;
-  logic [5:0]                bound_looked;
   logic [NUM_BANKS-1:0][5:0] bound_request;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 6; port++) begin
       logic [63:0]  select;
       logic [K-1:0] bank;
-      logic         once;
-      logic         twice;
+      logic [K-1:0] once;
       select = moorea_pkg::cell_select(bound_cell[port]);
       for (int j = 0; j < K; j++) begin
         bank[j] = bound_bank[port][j] | bound_bank[port][K + j];
       end
-      once = 1'b0;
-      twice = 1'b0;
+      once = '0;
       for (int c = 0; c < 64; c++) begin
-        once = once | (select[c] & (open_once[c] & bank) != '0);
-        twice = twice | (select[c] & (open_twice[c] & bank) != '0);
+        once = once | (open_once[c] & {K{select[c]}});
       end
-      bound_once[port] <= once;
-      bound_twice[port] <= twice;
+      bound_once[port] <= (once & bank) != '0;
     end
   end
 
@@ -301,17 +293,15 @@ module bank_allocator #(
   always_comb begin
     for (int port = 0; port < 6; port++) begin
       logic pending;
-      logic open;
       logic asking;
       pending = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        pending = pending | (bound_bank[port][b] & bank_granted[b] & bank_cell[b] == bound_cell[port]);
+        pending = pending | (bound_bank[port][b] & pending_granted[b] & pending_cell[b] == bound_cell[port]);
       end
-      open = bound_twice[port] || (bound_once[port] && !pending);
       asking = bound_valid[port] && bound_looked[port] && allocating;
-      bound_full[port] = asking && !open;
+      bound_full[port] = asking && !bound_once[port];
       for (int b = 0; b < NUM_BANKS; b++) begin
-        bound_request[b][port] = asking && open && bound_bank[port][b];
+        bound_request[b][port] = asking && bound_once[port] && !pending && bound_bank[port][b];
       end
     end
   end
@@ -350,24 +340,30 @@ module bank_allocator #(
 
   // bank choice
   // Each head takes the first open bank from a start spread by its rank among the heads
-  // of its region, so up to K heads with all banks open choose different banks.
+  // of its region, so up to K heads with all banks open choose different banks. At K = 3
+  // a region has no spare write at full link load, so each head also names a second
+  // choice for a bank that no head chose first.
   logic [5:0][2:0]           rank;
   logic [5:0][K-1:0]         usable;
   logic [5:0][K-1:0]         choice;
+  logic [5:0][K-1:0]         second;
 
   always_comb begin
     for (int p = 0; p < 6; p++) begin
-      logic [BANK_BITS:0] start;
-      logic               found;
       rank[p] = '0;
       for (int q = 0; q < 6; q++) begin
         rank[p] = rank[p] + 3'(candidate[q] && head_region[q] == head_region[p] && ahead[q][p]);
       end
-      start = (BANK_BITS+1)'((32'(first_bank) + 32'(rank[p])) % K);
       usable[p] = '0;
       for (int j = 0; j < K; j++) begin
         usable[p][j] = open_bank[p][j] && !bound_busy[K * 32'(head_region[p]) + j];
       end
+    end
+
+    for (int p = 0; p < 6; p++) begin
+      logic [BANK_BITS:0] start;
+      logic               found;
+      start = (BANK_BITS+1)'((32'(first_bank) + 32'(rank[p])) % K);
       choice[p] = '0;
       found = 1'b0;
       for (int offset = 0; offset < K; offset++) begin
@@ -376,32 +372,67 @@ module bank_allocator #(
           found = 1'b1;
         end
       end
+
+      // the second choice is the first bank found the other way round from the start
+      second[p] = '0;
+      found = 1'b0;
+      for (int offset = 1; offset <= K; offset++) begin
+        if (!found && usable[p][(32'(start) + K - offset) % K]) begin
+          second[p][(32'(start) + K - offset) % K] = 1'b1;
+          found = 1'b1;
+        end
+      end
+      second[p] = second[p] & ~choice[p];
     end
   end
 
   // each bank takes the first bound queue head that asks for it, or else the first of the
   // fifo heads that chose it; a fifo head never chooses a bank that a bound head holds
+  // A bank that no head chose first takes the last in rank of the heads that chose it
+  // second, which is the one least likely to have won its first choice. A head that wins
+  // both takes its first choice, and its second bank stays idle as it would have without
+  // second choices.
   logic [NUM_BANKS-1:0][5:0] chosen;
+  logic [NUM_BANKS-1:0][5:0] chosen_second;
+  logic [NUM_BANKS-1:0][5:0] first_winner;
+  logic [NUM_BANKS-1:0][5:0] second_winner;
   logic [NUM_BANKS-1:0][5:0] fifo_winner;
   logic [NUM_BANKS-1:0][5:0] bound_winner;
   logic [NUM_BANKS-1:0][5:0] winner;
+  logic [5:0]                first_won;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int p = 0; p < 6; p++) begin
-        chosen[b][p] = candidate[p] && !move_aside[p] && head_region[p] == 1'(b / K) && choice[p][b % K];
+        chosen[b][p] = candidate[p] && head_region[p] == 1'(b / K) && choice[p][b % K];
+        chosen_second[b][p] = candidate[p] && head_region[p] == 1'(b / K) && second[p][b % K];
       end
       for (int p = 0; p < 6; p++) begin
-        fifo_winner[b][p] = chosen[b][p];
+        first_winner[b][p] = chosen[b][p];
+        second_winner[b][p] = chosen_second[b][p] && chosen[b] == '0;
         bound_winner[b][p] = bound_request[b][p];
         for (int q = 0; q < 6; q++) begin
           if (chosen[b][q] && ahead[q][p]) begin
-            fifo_winner[b][p] = 1'b0;
+            first_winner[b][p] = 1'b0;
+          end
+          if (chosen_second[b][q] && ahead[p][q]) begin
+            second_winner[b][p] = 1'b0;
           end
           if (bound_request[b][q] && ahead[q][p]) begin
             bound_winner[b][p] = 1'b0;
           end
         end
+      end
+    end
+    for (int p = 0; p < 6; p++) begin
+      first_won[p] = 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        first_won[p] = first_won[p] | first_winner[b][p];
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int p = 0; p < 6; p++) begin
+        fifo_winner[b][p] = first_winner[b][p] || (second_winner[b][p] && !first_won[p]);
       end
       winner[b] = fifo_winner[b] | bound_winner[b];
     end
@@ -412,6 +443,7 @@ module bank_allocator #(
         grant[p] = grant[p] | fifo_winner[b][p];
         bound_grant[p] = bound_grant[p] | bound_winner[b][p];
       end
+      move_aside[p] = move_wanted[p] && !grant[p];
     end
   end
 
@@ -443,6 +475,17 @@ module bank_allocator #(
 
   always_ff @(posedge clk) begin
     bank_cell <= winner_cell;
+    pending_cell <= winner_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_granted <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        pending_granted[b] <= |winner[b];
+      end
+    end
   end
 
   // the scheduler's copy of the grants is a register of its own, so that the many loads
