@@ -1,5 +1,10 @@
+// the size parameter, which a testbench build may set by the macro
+`ifndef MOOREA_NUM_BANKS
+`define MOOREA_NUM_BANKS 8
+`endif
+
 module moorea_imp #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = `MOOREA_NUM_BANKS
 ) (
   input  logic        rx_clk_0,
   input  logic        rx_rst_n_0,

@@ -74,7 +74,7 @@ module moorea_imp_tb;
   logic [23:0]          scan_in = '0;
   wire  [23:0]          scan_out;
 
-  moorea_imp #(.NUM_BANKS(moorea_ref_model_pkg::NUM_BANKS)) dut (
+  moorea_imp dut (
     .rx_clk_0 (rx_clk[0]), .rx_rst_n_0 (rx_rst_n[0]), .rx_valid_0 (rx_valid[0]), .rx_data_0 (rx_data[0]),
     .rx_clk_1 (rx_clk[1]), .rx_rst_n_1 (rx_rst_n[1]), .rx_valid_1 (rx_valid[1]), .rx_data_1 (rx_data[1]),
     .rx_clk_2 (rx_clk[2]), .rx_rst_n_2 (rx_rst_n[2]), .rx_valid_2 (rx_valid[2]), .rx_data_2 (rx_data[2]),
