@@ -494,6 +494,28 @@ where their figures come from. r9 was the first run to reach GDS.
      - not run
      - 165,377 / 187,058
      - 29,144
+   * - r26
+     - working RTL after a798ba2, not landed (``make ci-flow``)
+     - detailed placement, no placement timing repair (``r26_place.rst``); synthesis
+       over the cell ceiling (153,653 counted)
+     - -246.6
+     - -148,900
+     - +12.3
+     - not run
+     - not run
+     - 170,885 / 196,389
+     - 29,979
+   * - r27
+     - 43e2d4c (flow c3d631c, ``make ci-flow`` with ``MOOREA_CI_PLACE`` empty)
+     - detailed placement, no placement timing repair (``r27_place.rst``); synthesis
+       under the cell ceiling (149,007 counted)
+     - -188.0
+     - -74,000
+     - +12.4
+     - not run
+     - not run
+     - 165,619 / 188,303
+     - 29,265
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
@@ -516,7 +538,9 @@ it found) and ``r20_eco.rst`` (the ECO routes on r19's first route) and ``r21_ec
 first placement of the crossbar with free slot choice), ``r23_place.rst`` (its bound
 queue and grant register changes), ``r24_place.rst`` (the allocator with two slot flags
 per bank and the cell count under the ceiling), ``r25_place.rst`` (the registered bound
-lookup and the copies of the take register). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
+lookup and the copies of the take register), ``r26_place.rst`` (three rounds per cell
+as 2-bit counts, over the cell ceiling) and ``r27_place.rst`` (three flags per bank and
+second bank choices). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
 --record`` in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
