@@ -925,7 +925,9 @@ plate atom pair of the configured cells exactly once. Its runs are listed below.
        deskew restarts in mid-packet, a lost configuration packet
    * - capacity
      - regions at exactly NUM_BANKS/2 x 256 atoms and one atom over, records outside
-       both boxes and for complete cells
+       both boxes and for complete cells, records inside a box and outside its grid
+       (tower levels from ``tower_cells`` and from 128, plate columns and rows from
+       ``plate_nx`` and ``plate_ny`` and from 16)
    * - steps
      - configuration before and after ``step_start``, ``step_start`` late, during a
        running step and in the cycle before ``region_done`` rises, a neighbor far ahead

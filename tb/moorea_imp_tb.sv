@@ -537,6 +537,9 @@ module moorea_imp_tb;
   int         plate_nx;
   int         plate_ny;
   int         cell_shift;
+  int         box_levels;
+  int         box_columns;
+  int         box_rows;
   int         cell_count [64];
   logic [5:0] port_mask;
   int         next_index;
@@ -548,6 +551,9 @@ module moorea_imp_tb;
     plate_nx = columns;
     plate_ny = rows;
     cell_shift = 16;
+    box_levels = towers;
+    box_columns = columns;
+    box_rows = rows;
     port_mask = 6'h3F;
     for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = 0;
   endfunction
@@ -568,11 +574,11 @@ module moorea_imp_tb;
     address.push_back(8'h02); value.push_back(ORIGIN_Y + unit);
     address.push_back(8'h03); value.push_back(ORIGIN_Y + 2 * unit - 1);
     address.push_back(8'h04); value.push_back(ORIGIN_Z);
-    address.push_back(8'h05); value.push_back(ORIGIN_Z + tower_cells * unit - 1);
+    address.push_back(8'h05); value.push_back(ORIGIN_Z + box_levels * unit - 1);
     address.push_back(8'h08); value.push_back(ORIGIN_X);
-    address.push_back(8'h09); value.push_back(ORIGIN_X + plate_nx * unit - 1);
+    address.push_back(8'h09); value.push_back(ORIGIN_X + box_columns * unit - 1);
     address.push_back(8'h0A); value.push_back(ORIGIN_Y);
-    address.push_back(8'h0B); value.push_back(ORIGIN_Y + plate_ny * unit - 1);
+    address.push_back(8'h0B); value.push_back(ORIGIN_Y + box_rows * unit - 1);
     address.push_back(8'h0C); value.push_back(ORIGIN_Z + 5 * unit);
     address.push_back(8'h0D); value.push_back(ORIGIN_Z + 6 * unit - 1);
     address.push_back(ADDR_ORIGIN_X); value.push_back(ORIGIN_X);
@@ -727,6 +733,19 @@ module moorea_imp_tb;
     slot = atom_slot(ORIGIN_X - 32'd1000 - random.below(1000), ORIGIN_Y + random.below(1000),
                      ORIGIN_Z + random.below(1000), 16'(FILLER_INDEX + random.below(16'h3FFF)), 9'd7);
     if (model.classify(slot) >= 0) fail("bench filler atom falls inside a box");
+    return slot;
+  endfunction
+
+  // an atom that must never be stored, at cell coordinates inside a box and outside its grid;
+  // a tower atom keeps to the tower's half of its column
+  function automatic slot_t stray_atom(int column, int row, int level, int width_divider);
+    logic [31:0] unit;
+    slot_t slot;
+    unit = edge_length();
+    slot = atom_slot(ORIGIN_X + column * unit + random.below(unit / width_divider), ORIGIN_Y + row * unit + random.below(unit),
+                     ORIGIN_Z + level * unit + random.below(unit), 16'(POISON_INDEX + next_poison), 9'(random.below(512)));
+    next_poison = (next_poison + 1) % 16'h4000;
+    if (model.classify(slot) >= 0) fail("bench stray atom falls inside the grid");
     return slot;
   endfunction
 
@@ -1335,6 +1354,7 @@ module moorea_imp_tb;
     int late_probe;
     longint latency;
     int probes [$];
+    slot_t slots [$];
 
     watchdog_cycles = 100000;
     apply_reset(1, '1, 16);
@@ -1458,6 +1478,41 @@ module moorea_imp_tb;
     wait_senders(6'h3F, 200);
     sender[4].send_packet(cell_packet(4, 33, 1, 0));
     wait_step_done(4000, "records beyond the expected count");
+
+    // the boxes reach past the grid, so that records in a box fall outside its grid: tower
+    // levels from tower_cells and from 128 up, plate columns and rows from plate_nx and
+    // plate_ny and from 16 up, where a coordinate cut to the width of the cell fields
+    // would name a real cell; they arrive ahead of every real atom and none may be stored
+    set_grid(8, 4, 2);
+    box_levels = 136;
+    box_columns = 20;
+    box_rows = 18;
+    for (int cell_id = 0; cell_id < 64; cell_id++) cell_count[cell_id] = cell_id < 16 ? 4 : 0;
+    open_step(0, 6'h3F, "records outside the grid");
+    atoms.delete();
+    atoms.push_back(stray_atom(3, 1, 8, 2));
+    atoms.push_back(stray_atom(3, 1, 64, 2));
+    atoms.push_back(stray_atom(3, 1, 127, 2));
+    for (int level = 128; level < 136; level++) atoms.push_back(stray_atom(3, 1, level, 2));
+    for (int column = 0; column < 4; column++)
+      for (int row = 0; row < 2; row++) begin
+        atoms.push_back(stray_atom(column + 16, row, 5, 1));
+        atoms.push_back(stray_atom(column, row + 16, 5, 1));
+        atoms.push_back(stray_atom(column + 16, row + 16, 5, 1));
+      end
+    atoms.push_back(stray_atom(4, 0, 5, 1));
+    atoms.push_back(stray_atom(15, 1, 5, 1));
+    atoms.push_back(stray_atom(0, 2, 5, 1));
+    atoms.push_back(stray_atom(3, 15, 5, 1));
+    shuffle(atoms);
+    for (int index = 0; index < atoms.size(); index += PACKET_SLOTS) begin
+      slots.delete();
+      for (int slot = index; slot < index + PACKET_SLOTS && slot < atoms.size(); slot++) slots.push_back(atoms[slot]);
+      sender[index / PACKET_SLOTS % 6].send_packet(sender[index / PACKET_SLOTS % 6].make_packet(slots, probes));
+    end
+    wait_senders(6'h3F, 200);
+    for (int cell_id = 0; cell_id < 16; cell_id++) sender[cell_id % 6].send_packet(cell_packet(cell_id % 6, cell_id, 4, 0));
+    wait_step_done(4000, "records outside the grid");
     stop_links();
   endtask
 
