@@ -978,12 +978,13 @@ does the full_load case ``region`` (1,024 atoms). The other full_load cases take
 counts from K as listed below, so at 8 they are the cases above. At K = 3 six ports at
 full load bring exactly the three records per cycle that a region writes, and ``make
 bench-banks-6`` runs these cases at ``NUM_BANKS`` = 6 with seeds 1 to 4. Every case but
-``region_k`` fills 64 tower cells, and its last step is checked, with cell 63 turned
-into a plate cell of eight atoms so that the pairs show every stored tower record. In
-the other steps no plate cell expects atoms, and the rise of ``region_done`` within the
-bound shows that every record was stored. The cases ``cell_order``,
-``cell_order_shuffled``, ``alternate_k`` and ``region_k`` run only when named with
-``+case``, so that a full_load run without it keeps its length.
+``region_k`` and ``two_cells`` fills 64 tower cells, and its last step is checked, with
+cell 63 turned into a plate cell of eight atoms so that the pairs show every stored
+tower record. The last step of ``two_cells`` is checked in the same way through plate
+cell 2. In the other steps no plate cell expects atoms, and the rise of ``region_done``
+within the bound shows that every record was stored. The cases ``cell_order``,
+``cell_order_shuffled``, ``alternate_k``, ``region_k`` and ``two_cells`` run only when
+named with ``+case``, so that a full_load run without it keeps its length.
 
 .. list-table::
    :header-rows: 1
@@ -1026,6 +1027,11 @@ bound shows that every record was stored. The cases ``cell_order``,
      - 33 cells of 4K + 1 to 11K + 1 atoms that add up to K x 256, tower and plate
        in turn, one atom in the other region, 12 steps
      - as ``main``
+   * - ``two_cells``
+     - tower cells 0 and 1 of K x 128 atoms, the region full, both starting in bank 0
+     - each port on its own, in runs of four atoms of one cell, ports 2 and 3 starting
+       with cell 1 and the others with cell 0, a port going on with the other cell once
+       one is used up, packets of eight back to back
 
 Two Murphi models check the protocols at the smallest size at which requests collide.
 They run outside CI with ``make model``. The port protocol model covers lock, deskew,

@@ -1921,18 +1921,67 @@ module moorea_imp_tb;
 
   // test: full link load
 
-  // every port of the list that is not empty sends its atoms back to back; the step must
-  // end within the bound, and tail returns the cycles from the last lane word to its end
   // atom orders of a full-load step: shuffled, or the even cells' atoms before the odd
   // cells' atoms, each group in rounds of one atom per cell; CELL_ORDER sends the atoms
-  // cell by cell and deals them to the ports one at a time instead of in packets
-  typedef enum {SHUFFLED, EVEN_CELLS_FIRST, SINGLES_TWICE, SINGLES_TWICE_LAST, CELL_ORDER} atom_order_t;
+  // cell by cell and deals them to the ports one at a time instead of in packets, and
+  // RUNS_OF_FOUR builds the sequence of each port on its own
+  typedef enum {SHUFFLED, EVEN_CELLS_FIRST, SINGLES_TWICE, SINGLES_TWICE_LAST, CELL_ORDER, RUNS_OF_FOUR} atom_order_t;
 
   // tower cells take counts a and b in groups of this many cells
   int count_group = 1;
 
   real lowest_sent_rate = 1.0;
 
+  // atom j of port p takes cell (j / 4 + p / 2) mod 2 until that cell is used up and the
+  // other cell after it, so that both totals stay exact when the atoms do not divide
+  // evenly among the ports
+  function automatic void deal_runs(logic [5:0] sending, port_lists lists, ref slot_t all [$]);
+    int left [2];
+    int share [6];
+    int ports;
+    int total;
+    int taken;
+    int cell_id;
+    int port;
+
+    ports = 0;
+    for (port = 0; port < 6; port++)
+      if (sending[port]) ports++;
+    left[0] = cell_count[0];
+    left[1] = cell_count[1];
+    total = left[0] + left[1];
+    taken = 0;
+    for (port = 0; port < 6; port++) begin
+      share[port] = 0;
+      if (sending[port]) begin
+        share[port] = total / ports + (taken < total % ports ? 1 : 0);
+        taken++;
+      end
+    end
+
+    for (int atom = 0; atom < (total + ports - 1) / ports; atom++)
+      for (port = 0; port < 6; port++)
+        if (atom < share[port]) begin
+          cell_id = (atom / 4 + port / 2) % 2;
+          if (left[cell_id] == 0) cell_id = 1 - cell_id;
+          left[cell_id]--;
+          all.push_back(new_atom(cell_id));
+          lists.slots[port].add(all[all.size() - 1]);
+        end
+
+    // other cells one atom per port
+    port = 0;
+    for (cell_id = 2; cell_id < 64; cell_id++)
+      for (int atom = 0; atom < cell_count[cell_id]; atom++) begin
+        while (!sending[port]) port = (port + 1) % 6;
+        all.push_back(new_atom(cell_id));
+        lists.slots[port].add(all[all.size() - 1]);
+        port = (port + 1) % 6;
+      end
+  endfunction
+
+  // every port of the list that is not empty sends its atoms back to back; the step must
+  // end within the bound, and tail returns the cycles from the last lane word to its end
   task automatic full_load_step(logic [5:0] sending, int config_port, string what, bit show,
                                 output longint tail, input atom_order_t order = SHUFFLED);
     slot_t all [$];
@@ -1960,6 +2009,8 @@ module moorea_imp_tb;
     end else if (order == CELL_ORDER) begin
       for (int cell_id = 0; cell_id < 64; cell_id++)
         for (int atom = 0; atom < cell_count[cell_id]; atom++) all.push_back(new_atom(cell_id));
+    end else if (order == RUNS_OF_FOUR) begin
+      deal_runs(sending, lists, all);
     end else begin
       // with SINGLES_TWICE the one-atom cells come first and the atom of each is sent twice
       // in a row, so that the copy waits behind the original and is dropped as a surplus
@@ -1988,12 +2039,13 @@ module moorea_imp_tb;
     // deal packets of eight, or single atoms, to the sending ports in turn
     port = 0;
     deal_size = order == CELL_ORDER ? 1 : PACKET_SLOTS;
-    for (int index = 0; index < all.size(); index += deal_size) begin
-      while (!sending[port]) port = (port + 1) % 6;
-      for (int slot = index; slot < index + deal_size && slot < all.size(); slot++)
-        lists.slots[port].add(all[slot]);
-      port = (port + 1) % 6;
-    end
+    if (order != RUNS_OF_FOUR)
+      for (int index = 0; index < all.size(); index += deal_size) begin
+        while (!sending[port]) port = (port + 1) % 6;
+        for (int slot = index; slot < index + deal_size && slot < all.size(); slot++)
+          lists.slots[port].add(all[slot]);
+        port = (port + 1) % 6;
+      end
     senders = 0;
     for (port = 0; port < 6; port++)
       if (lists.slots[port].items.size() != 0) begin
@@ -2099,6 +2151,23 @@ module moorea_imp_tb;
     count_group = 1;
   endtask
 
+  // two tower cells of K x 128 atoms fill the region and both start in bank 0, and a
+  // checked step adds plate cell 2 with eight atoms
+  task automatic two_cell_rounds(string name, int rounds);
+    longint tail;
+    string what;
+    for (int round = 0; round <= rounds; round++) begin
+      set_grid(2, 1, 1);
+      cell_shift = 8;
+      cell_count[0] = REGION_CAPACITY / 2;
+      cell_count[1] = REGION_CAPACITY / 2;
+      if (round == rounds) cell_count[2] = 8;
+      what = $sformatf("%s round %0d", name, round);
+      if (round == rounds) what = {what, " checked"};
+      full_load_step(6'h3F, round % 6, what, 1, tail, RUNS_OF_FOUR);
+    end
+  endtask
+
   // a full-load case written for eight banks fails at another count instead of passing
   function automatic bit eight_bank_case(string name);
     if (!case_selected(name)) return 0;
@@ -2186,6 +2255,9 @@ module moorea_imp_tb;
       tower_rounds("cell order, shuffled", 4 * REGION_BANKS, 4 * REGION_BANKS, 6'h3F, rounds);
     if (case_named("alternate_k"))
       tower_rounds("alternate K", 4 * REGION_BANKS + 1, 4 * REGION_BANKS - 1, 6'h3F, rounds, CELL_ORDER);
+
+    // two cells, each port in runs of four atoms of one cell, ports 2 and 3 starting with cell 1
+    if (case_named("two_cells")) two_cell_rounds("two cells", rounds);
 
     // 33 cells of 4K + 1 to 11K + 1 atoms average close to REGION_CAPACITY / 33
     if (case_named("region_k")) begin
