@@ -97,7 +97,8 @@ four-state:
 # case side by side; a run fails unless it prints BENCH PASS and no BENCH FAIL
 BANKS_6 = build/bench_banks_6
 BANKS_6_CASES = main alternate four_ports one_bank last_atoms one_bank_odd surplus_bound surplus_bound_odd \
-	surplus_bound_late surplus_bound_groups cell_order cell_order_shuffled alternate_k region_k two_cells
+	surplus_bound_late surplus_bound_groups cell_order cell_order_shuffled alternate_k region_k two_cells \
+	large_cells
 BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
 bench-banks-6:

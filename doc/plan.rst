@@ -978,13 +978,16 @@ does the full_load case ``region`` (1,024 atoms). The other full_load cases take
 counts from K as listed below, so at 8 they are the cases above. At K = 3 six ports at
 full load bring exactly the three records per cycle that a region writes, and ``make
 bench-banks-6`` runs these cases at ``NUM_BANKS`` = 6 with seeds 1 to 4. Every case but
-``region_k`` and ``two_cells`` fills 64 tower cells, and its last step is checked, with
-cell 63 turned into a plate cell of eight atoms so that the pairs show every stored
-tower record. The last step of ``two_cells`` is checked in the same way through plate
-cell 2. In the other steps no plate cell expects atoms, and the rise of ``region_done``
-within the bound shows that every record was stored. The cases ``cell_order``,
-``cell_order_shuffled``, ``alternate_k``, ``region_k`` and ``two_cells`` run only when
-named with ``+case``, so that a full_load run without it keeps its length.
+``region_k``, ``two_cells`` and ``large_cells`` fills 64 tower cells, and its last step
+is checked, with cell 63 turned into a plate cell of eight atoms so that the pairs show
+every stored tower record. The last step of ``two_cells`` is checked in the same way
+through plate cell 2. In the other steps no plate cell expects atoms, and the rise of
+``region_done`` within the bound shows that every record was stored. Every step of
+``large_cells`` is checked, because the small cells in the other region pair with every
+record of the full one. The cases ``cell_order``, ``cell_order_shuffled``,
+``alternate_k``, ``region_k``, ``two_cells`` and ``large_cells`` run only when named
+with ``+case``, so that a full_load run without it keeps its length. The number of
+steps of ``large_cells`` is set with ``+steps`` and is 40 by default.
 
 .. list-table::
    :header-rows: 1
@@ -1032,6 +1035,12 @@ named with ``+case``, so that a full_load run without it keeps its length.
      - each port on its own, in runs of four atoms of one cell, ports 2 and 3 starting
        with cell 1 and the others with cell 0, a port going on with the other cell once
        one is used up, packets of eight back to back
+   * - ``large_cells``
+     - two or three cells of half to one and a half times an even share, adding up to
+       K x 256, tower and plate in turn, and two or three cells of 1 to 6 atoms in the
+       other region, new counts in every step
+     - each cell split over the six ports in random shares within an eighth of an even
+       share, each port's atoms shuffled and sent in packets of eight back to back
 
 Two Murphi models check the protocols at the smallest size at which requests collide.
 They run outside CI with ``make model``. The port protocol model covers lock, deskew,

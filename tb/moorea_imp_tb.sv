@@ -1924,8 +1924,9 @@ module moorea_imp_tb;
   // atom orders of a full-load step: shuffled, or the even cells' atoms before the odd
   // cells' atoms, each group in rounds of one atom per cell; CELL_ORDER sends the atoms
   // cell by cell and deals them to the ports one at a time instead of in packets, and
-  // RUNS_OF_FOUR builds the sequence of each port on its own
-  typedef enum {SHUFFLED, EVEN_CELLS_FIRST, SINGLES_TWICE, SINGLES_TWICE_LAST, CELL_ORDER, RUNS_OF_FOUR} atom_order_t;
+  // RUNS_OF_FOUR and PORT_SHARES build the sequence of each port on its own
+  typedef enum {SHUFFLED, EVEN_CELLS_FIRST, SINGLES_TWICE, SINGLES_TWICE_LAST, CELL_ORDER, RUNS_OF_FOUR,
+                PORT_SHARES} atom_order_t;
 
   // tower cells take counts a and b in groups of this many cells
   int count_group = 1;
@@ -1980,6 +1981,61 @@ module moorea_imp_tb;
       end
   endfunction
 
+  // random shares of a count over the sending ports, each within an eighth of an even share
+  function automatic void split_shares(logic [5:0] sending, int total, output int share [6]);
+    int ports;
+    int even;
+    int low;
+    int high;
+    int sum;
+    int port;
+
+    ports = $countones(sending);
+    even = total / ports;
+    low = even - even / 8;
+    high = even + even / 8 + 1;
+    sum = 0;
+    for (port = 0; port < 6; port++) begin
+      share[port] = 0;
+      if (sending[port]) begin
+        share[port] = random.range(low, high);
+        sum += share[port];
+      end
+    end
+
+    while (sum != total) begin
+      port = random.below(6);
+      if (!sending[port]) continue;
+      if (sum < total && share[port] < high) begin
+        share[port]++;
+        sum++;
+      end else if (sum > total && share[port] > low) begin
+        share[port]--;
+        sum--;
+      end
+    end
+  endfunction
+
+  // every cell split over the ports in random shares, each port's list shuffled
+  function automatic void deal_shares(logic [5:0] sending, port_lists lists, ref slot_t all [$]);
+    int share [6];
+    slot_t items [$];
+
+    for (int cell_id = 0; cell_id < 64; cell_id++)
+      if (cell_count[cell_id] != 0) begin
+        split_shares(sending, cell_count[cell_id], share);
+        for (int port = 0; port < 6; port++)
+          repeat (share[port]) lists.slots[port].add(new_atom(cell_id));
+      end
+
+    for (int port = 0; port < 6; port++) begin
+      items = lists.slots[port].items;
+      shuffle(items);
+      lists.slots[port].items = items;
+      foreach (items[index]) all.push_back(items[index]);
+    end
+  endfunction
+
   // every port of the list that is not empty sends its atoms back to back; the step must
   // end within the bound, and tail returns the cycles from the last lane word to its end
   task automatic full_load_step(logic [5:0] sending, int config_port, string what, bit show,
@@ -2011,6 +2067,8 @@ module moorea_imp_tb;
         for (int atom = 0; atom < cell_count[cell_id]; atom++) all.push_back(new_atom(cell_id));
     end else if (order == RUNS_OF_FOUR) begin
       deal_runs(sending, lists, all);
+    end else if (order == PORT_SHARES) begin
+      deal_shares(sending, lists, all);
     end else begin
       // with SINGLES_TWICE the one-atom cells come first and the atom of each is sent twice
       // in a row, so that the copy waits behind the original and is dropped as a surplus
@@ -2039,7 +2097,7 @@ module moorea_imp_tb;
     // deal packets of eight, or single atoms, to the sending ports in turn
     port = 0;
     deal_size = order == CELL_ORDER ? 1 : PACKET_SLOTS;
-    if (order != RUNS_OF_FOUR)
+    if (order != RUNS_OF_FOUR && order != PORT_SHARES)
       for (int index = 0; index < all.size(); index += deal_size) begin
         while (!sending[port]) port = (port + 1) % 6;
         for (int slot = index; slot < index + deal_size && slot < all.size(); slot++)
@@ -2200,6 +2258,56 @@ module moorea_imp_tb;
     $display("%s: %0d steps, done at most %0d cycles after the last lane word", name, steps, worst);
   endtask
 
+  // two or three large cells of random counts fill one region, the tower and the plate in
+  // turn, and two or three cells of 1 to 6 atoms go to the other region
+  task automatic large_cell_steps(string name, int steps);
+    longint tail;
+    longint worst;
+    longint beyond_pairs;
+    bit plate;
+    int large_cells;
+    int small_cells;
+    int first_large;
+    int first_small;
+    string what;
+
+    // up to 18 atoms of the other region pair with every atom of the full one
+    watchdog_cycles = cycle + longint'(steps) * (20 * REGION_CAPACITY + 5000);
+    worst = 0;
+    beyond_pairs = 0;
+    lowest_sent_rate = 1.0;
+    for (int step = 0; step < steps; step++) begin
+      plate = step % 2 == 1;
+      large_cells = random.range(2, 3);
+      small_cells = random.range(2, 3);
+      if (plate) begin
+        set_grid(small_cells, large_cells, 1);
+        first_small = 0;
+        first_large = small_cells;
+      end else begin
+        set_grid(large_cells, small_cells, 1);
+        first_large = 0;
+        first_small = large_cells;
+      end
+      random_counts(first_large, first_large + large_cells - 1, REGION_CAPACITY / (2 * large_cells),
+                    3 * REGION_CAPACITY / (2 * large_cells), REGION_CAPACITY);
+      for (int cell_id = first_small; cell_id < first_small + small_cells; cell_id++)
+        cell_count[cell_id] = random.range(1, 6);
+
+      what = $sformatf("%s step %0d %s", name, step, plate ? "plate" : "tower");
+      for (int cell_id = first_large; cell_id < first_large + large_cells; cell_id++)
+        what = {what, $sformatf(" %0d", cell_count[cell_id])};
+      what = {what, ", other region"};
+      for (int cell_id = first_small; cell_id < first_small + small_cells; cell_id++)
+        what = {what, $sformatf(" %0d", cell_count[cell_id])};
+      full_load_step(6'h3F, step % 6, what, 0, tail, PORT_SHARES);
+      if (tail > worst) worst = tail;
+      if (tail - model.pairs_expected > beyond_pairs) beyond_pairs = tail - model.pairs_expected;
+    end
+    $display("%s: %0d steps, done at most %0d cycles after the last lane word and %0d beyond one per pair, %0.4f %s",
+             name, steps, worst, beyond_pairs, lowest_sent_rate, "records sent per port per cycle at least");
+  endtask
+
   task automatic test_full_load();
     int rounds;
     int steps;
@@ -2258,6 +2366,13 @@ module moorea_imp_tb;
 
     // two cells, each port in runs of four atoms of one cell, ports 2 and 3 starting with cell 1
     if (case_named("two_cells")) two_cell_rounds("two cells", rounds);
+
+    // counts that are not multiples of K move first slots off bank 0
+    if (case_named("large_cells")) begin
+      steps = 40;
+      void'($value$plusargs("steps=%d", steps));
+      large_cell_steps("large cells", steps);
+    end
 
     // 33 cells of 4K + 1 to 11K + 1 atoms average close to REGION_CAPACITY / 33
     if (case_named("region_k")) begin
