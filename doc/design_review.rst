@@ -5,7 +5,7 @@ Moorea-IMP Design Review
 The plan was reviewed against the requirements alone before design work started, by
 working concrete cases through it. Rows R1 to R13 are the faults found then. Rows S1 to
 S6 are further cases found later by reading the plan, each fixed in the plan before
-the RTL concerned. Rows T1 to T7 are faults found in bench runs, by reading the RTL
+the RTL concerned. Rows T1 to T11 are faults found in bench runs, by reading the RTL
 after it was written, or by a review of a changed part of the plan against the
 requirements alone (T7). T1, T2, T3 and T7 changed the crossbar architecture, and T3
 replaced the fixes of T1 and T2. Bench runs are named as in the *Moorea-IMP
@@ -291,3 +291,23 @@ capacity, steps, backpressure, full_load and late_records.
        it asks.
      - full_load at ``NUM_BANKS`` = 6 (``make bench-banks-6``, 14 cases, seeds 1 to 4),
        full_load at 8 and 10
+   * - T11
+     - At ``NUM_BANKS`` = 6, two tower cells of 384 atoms whose records come in runs of
+       four per port, and regions filled by two or three large cells of random counts
+       in random order, lost records at full link load. The looked-up window stood
+       before the round move that the grants of the cycle before caused, and the check
+       of the grants in flight only closed banks, so the heads of a cell saw one bank
+       open while its next round was free. A head with every bank open also took a
+       bank that restricted heads needed, and a bank stayed idle.
+     - high
+     - The lookup gives the free slots per bank after the move of the grants of the
+       cycle before, and whether the first round's free slots are at the front with a
+       whole round behind the window, so that grants in flight that take them open
+       every bank. A bank serves heads with some banks closed before heads with every
+       bank open, and a head with every bank open names second a bank that no
+       restricted head can use. The bound queues hold 3 entries instead of 4, which
+       keeps synthesis under the cell ceiling. The choice is still not a maximum
+       matching in every case (*Moorea-IMP Design Plan*, section Crossbar allocation
+       and banks).
+     - full_load at ``NUM_BANKS`` = 6 (``make bench-banks-6``, with two_cells and
+       large_cells, seeds 1 to 4), large_cells seeds 1 to 40 at 6, full_load at 8

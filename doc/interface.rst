@@ -535,7 +535,7 @@ Requests that meet
        in every bank take different banks in one cycle. Each bank takes one record per
        cycle, and a head that does not get a bank asks again in the next cycle. A
        record whose cell has its remaining slots in one bank only, and that does not
-       get that bank at once, waits in a 4-entry queue of its port, so the records
+       get that bank at once, waits in a 3-entry queue of its port, so the records
        behind it go on. Every port sustains one record every 2 cycles at full link
        load, whatever the cells and order of the records.
    * - a crossbar write against a scheduler read on one bank

@@ -189,33 +189,43 @@ completion tracker takes its complete flag from the same state.
 
 Every FIFO head that holds a committed atom record asks for a bank while a step runs.
 Its open banks are the banks in which its cell has a free slot within its three rounds.
-The open banks of the two entries at the front of each FIFO are looked up one cycle
-ahead, from the flags with that cycle's grants applied but before the round move that
-they may cause, and registered, so that the grant starts from flops. A round move only
-drops a round that is fully taken, so every free slot in the looked-up rounds is still
-within the cell's three rounds in the next cycle. Only the grants of the cycle before
-are then missing, and a bank granted to the same cell in that cycle stays open only if
-it had two free slots. Three rounds are needed because the lookup trails the cell by a
-cycle. At K = 3 a cell that takes K records in each of two cycles moves on two rounds,
-and with two rounds in view its heads would see one bank open although a whole round
-is free. A head whose cell is complete is dropped. A head with no open bank whose cell
-is not complete waits, which happens only while the cell is a whole window ahead in
-every bank that it could use.
+The free slots of the two entries at the front of each FIFO are looked up one cycle
+ahead and registered, so that the grant starts from flops. The lookup gives, per bank,
+the number of free slots within the three rounds (0 to 3), from the flags with that
+cycle's grants applied and the round moved on where those grants complete it, and
+whether a whole round follows the three. A round that enters the window counts only
+where it is a whole round. In the next cycle only the grants of the cycle before are
+missing. A bank granted to the same cell in that cycle stays open if it had two or more
+free slots. If those grants take every free slot of the first round, the round moves
+on, and where a whole round follows, every bank of the region is open. A head thus
+sees every bank in which its cell has a free slot within its three rounds after the
+grants in flight, except for a last partial round that is still outside the window.
+Three rounds are needed because the lookup trails the cell by a cycle. A head whose
+cell is complete is dropped. A head with no open bank whose cell is not complete waits,
+which happens only while the cell is a whole window ahead in every bank that it could
+use.
 
 The heads of one region are ranked, ports whose record FIFO holds 10 or more slots
 first, then the others in a round-robin order whose start moves by one port every
 cycle. Each head takes the first of its open banks, less those that asking bound queue
 heads hold, at or after its rank plus a start bank that moves by one bank every cycle,
 so up to K heads with every bank open choose different banks. As its second choice it
-names the first of them found the other way round from the same start. Each bank grants
-the highest-ranked head that chose it first. A bank that no head chose first grants the
-lowest-ranked head that chose it second, which is the one least likely to have won its
-first choice, and a head that wins both takes its first choice. At K = 3 a region has
-no spare write at full link load, and an RTL without second choices overflowed a FIFO
-in one of eight runs of the full-load cases at K = 3. A granted head leaves its FIFO in the next cycle, and in that cycle the entry behind it is
-the head, so the grant reaches one register per port and a port still takes one record
-per cycle, twice its arrival rate. A head that is not granted asks again in the next
-cycle.
+names the first of them found the other way round from the same start. A head with
+every bank open names instead the first bank that no restricted head of its region can
+use, where there is one. Among the heads that chose it first, a bank grants the ports
+whose FIFO holds 10 or more slots first, then heads with some banks closed before heads
+with every bank open, and within each group the highest-ranked head. A head with a free
+choice therefore loses a bank to a head that has few, and writes to a bank that the
+others cannot take. A bank that no head chose first grants the lowest-ranked head that
+chose it second, which is the one least likely to have won its first choice, and a head
+that wins both takes its first choice. At K = 3 a region has no spare write at full
+link load, and an RTL without second choices overflowed a FIFO in one of eight runs of
+the full-load cases at K = 3. The choice is not a maximum matching of heads to banks in
+every case. For example, when a head open to bank 0 only and a head open to banks 0 and
+1 both choose bank 0 and a head with every bank open chooses bank 1, bank 2 stays idle. A granted
+head leaves its FIFO in the next cycle, and in that cycle the entry behind it is the
+head, so the grant reaches one register per port and a port still takes one record per
+cycle, twice its arrival rate. A head that is not granted asks again in the next cycle.
 
 A head whose cell is in its last three rounds and has free slots in one bank only is
 bound to that bank, because the flags then cover every slot that the cell has left. If
@@ -225,9 +235,11 @@ records behind it go on to the other banks. Each bank first serves the bound que
 that ask for it, in the same rank order, and a FIFO head never chooses a bank that an
 asking bound queue head holds. The open bank of a bound queue head is looked up and
 registered like that of a FIFO head, so a bound record asks from its second cycle at the
-queue head, and the bank is open to FIFO heads in its first. The lookup gives only
-whether the bank has a free slot, so a bound record whose bank was granted to its cell
-in the cycle before waits a cycle. A granted bound record
+queue head, and the bank is open to FIFO heads in its first. A record moves aside only
+in its cell's last three rounds, when no round enters any more, so the cell's free
+slots stay in the record's bank and the lookup gives only whether the cell has a free
+slot. A bound record whose bank was granted to its cell in the cycle before waits a
+cycle. A granted bound record
 leaves its queue in the cycle after the grant, so a queue delivers at most one record
 every 2 cycles. A bound record whose bank has no free slot when it reaches the queue
 head is dropped like any record of a complete cell. The bound queues belong to the

@@ -48,7 +48,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.62
+# the cells spread to 60% at most, because at 62% the global route of run r28 overflowed
+# on M4 and M6 in the channel between the tower and plate banks and the leg above it
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(MOOREA_FLOW)/place.tcl
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1

@@ -63,12 +63,16 @@ module bank_allocator #(
   end
 
   // free slots of every cell, from its flags with the grants of the cycle before applied
-  // A bank is open once if the cell has one free slot in it within its three rounds, and
-  // twice if it has two. The rounds are those before the move that these grants may cause,
-  // which keeps the move out of the lookup. Only the grants of this cycle are then
-  // missing, and each of them takes one slot.
+  // and the round moved on where those grants complete it
+  // A round that enters the window counts only where it is a whole round. A bank is open
+  // once if the cell has a free slot in it within its three rounds, twice if it has two,
+  // and at the front if the slot of the first round is free and a whole round follows
+  // the window. The lookup carries the three in two bits, since a bank at the front has
+  // three free slots.
   logic [63:0][K-1:0]        open_once;
   logic [63:0][K-1:0]        open_twice;
+  logic [63:0][K-1:0]        open_front;
+  logic [63:0][K-1:0]        count_low;
   logic [63:0]               last_rounds;
   logic [63:0][K-1:0]        row_carry;
   logic [63:0]               complete;
@@ -84,6 +88,8 @@ module bank_allocator #(
       logic [2:0][K-1:0]  slot;
       logic [2:0][K-1:0]  taken_after;
       logic [2:0][K-1:0]  free;
+      logic               enter;
+      logic               follow;
 
       // rounds_ahead counts the whole rounds from the current one, and goes below zero
       // when the cell is complete
@@ -104,12 +110,18 @@ module bank_allocator #(
       taken_after[1] = taken_rounds[c][1] | (granted[c] & taken_rounds[c][0]);
       taken_after[2] = taken_rounds[c][2] | (granted[c] & taken_rounds[c][1]);
       free = slot & ~taken_after;
-      open_once[c] = free[0] | free[1] | free[2];
-      open_twice[c] = (free[0] & slot[1]) | (free[1] & slot[2]);
 
       // the round moves on when every slot of it is taken
       complete[c] = (taken_after[0] | ~slot[0]) == '1 && !full;
       taken_next[c] = complete[c] ? {K'(0), taken_after[2:1]} : taken_after;
+
+      // free slots after the move
+      enter = complete[c] && !ahead[9] && ahead > 10'd3;
+      follow = !ahead[9] && (complete[c] ? ahead > 10'd4 : ahead > 10'd3);
+      open_once[c] = free[0] | free[1] | free[2] | {K{enter}};
+      open_twice[c] = (free[0] & slot[1]) | (free[1] & slot[2]) | ((free[1] | free[2]) & {K{enter}});
+      open_front[c] = (complete[c] ? free[1] : free[0]) & {K{follow}};
+      count_low[c] = (open_once[c] & ~open_twice[c]) | open_front[c];
 
       // every slot of the cell lies within its three rounds
       last_rounds[c] = ahead[9] || ahead <= (last_slots == '0 ? 10'd3 : 10'd2);
@@ -157,28 +169,28 @@ module bank_allocator #(
   // lookup of the two entries that can be at each fifo head in the next cycle, registered
   // so that the grant starts from flops; the last-rounds flag is looked up for the first
   // entry only, so the entry behind a taken head can move aside a cycle later at most
-  logic [5:0][1:0][K-1:0] look_once;
-  logic [5:0][1:0][K-1:0] look_twice;
+  logic [5:0][1:0][K-1:0] look_high;
+  logic [5:0][1:0][K-1:0] look_low;
   logic [5:0]             look_last;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 6; port++) begin
       for (int head = 0; head < 2; head++) begin
         logic [63:0]  select;
-        logic [K-1:0] once;
-        logic [K-1:0] twice;
+        logic [K-1:0] high;
+        logic [K-1:0] low;
         logic         is_last;
         select = moorea_pkg::cell_select(next_cell[port][head]);
-        once = '0;
-        twice = '0;
+        high = '0;
+        low = '0;
         is_last = 1'b0;
         for (int c = 0; c < 64; c++) begin
-          once = once | (open_once[c] & {K{select[c]}});
-          twice = twice | (open_twice[c] & {K{select[c]}});
+          high = high | (open_twice[c] & {K{select[c]}});
+          low = low | (count_low[c] & {K{select[c]}});
           is_last = is_last | (last_rounds[c] & select[c]);
         end
-        look_once[port][head] <= once;
-        look_twice[port][head] <= twice;
+        look_high[port][head] <= high;
+        look_low[port][head] <= low;
         if (head == 0) begin
           look_last[port] <= is_last;
         end
@@ -192,32 +204,41 @@ module bank_allocator #(
   (* keep *) logic [NUM_BANKS-1:0][5:0] pending_cell;
 
   // banks open to each head
-  // The lookup trails the grants by a cycle, so a bank granted to the same cell in the
-  // cycle before stays open only if it was open twice.
+  // The lookup trails the grants by a cycle. A bank granted to the same cell in the cycle
+  // before stays open if it had two free slots, and every bank opens where those grants
+  // take every free slot of the first round and a whole round follows the window.
   logic [5:0][K-1:0] open_bank;
   logic [5:0]        last_head;
 
   always_comb begin
     for (int port = 0; port < 6; port++) begin
+      logic [K-1:0] high;
+      logic [K-1:0] low;
       logic [K-1:0] once;
-      logic [K-1:0] twice;
-      once = look_once[port][taken[port]];
-      twice = look_twice[port][taken[port]];
+      logic [K-1:0] first_round;
+      logic [K-1:0] pending;
+      logic         move;
+      high = look_high[port][taken[port]];
+      low = look_low[port][taken[port]];
+      once = high | low;
+      first_round = high & low;
       last_head[port] = look_last[port] && !taken[port];
 
       // with no free slot in its last rounds the cell is complete once the grants in
       // flight are written, so the head holds a surplus record
       cell_full[port] = last_head[port] && once == '0;
       for (int j = 0; j < K; j++) begin
-        logic pending;
         logic [1:0] same;
         // both fifo entries are compared, and the take register only picks the result
         for (int head = 0; head < 2; head++) begin
           same[head] = (pending_granted[j] && pending_cell[j] == fifo_cell[port][head]) ||
                        (pending_granted[K + j] && pending_cell[K + j] == fifo_cell[port][head]);
         end
-        pending = same[taken[port]];
-        open_bank[port][j] = twice[j] || (once[j] && !pending);
+        pending[j] = same[taken[port]];
+      end
+      move = first_round != '0 && (first_round & ~pending) == '0;
+      for (int j = 0; j < K; j++) begin
+        open_bank[port][j] = high[j] || (low[j] && !pending[j]) || move;
       end
     end
   end
@@ -257,28 +278,18 @@ module bank_allocator #(
   end
 
   // bound queue heads, each asking for its own bank
-  // A bound record is in its cell's last three rounds, so its slot flags are exact, and
-  // a closed bank means that its cell is complete. The lookup of a queue head is
+  // A record moves aside only in its cell's last three rounds and with one open bank, and
+  // no round enters after it, so the cell's free slots stay in that bank and the record
+  // looks up only whether any slot of its cell is free. The lookup of a queue head is
   // registered like that of a fifo head, so a record asks from its second cycle at the
-  // queue head. It looks up only whether its bank has a free slot, so a head whose bank
-  // was granted to its cell in the cycle before waits a cycle for the lookup to catch up.
+  // queue head, and a head whose bank was granted to its cell in the cycle before waits a
+  // cycle for the lookup to catch up.
   logic [5:0]                bound_once;
   logic [NUM_BANKS-1:0][5:0] bound_request;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 6; port++) begin
-      logic [63:0]  select;
-      logic [K-1:0] bank;
-      logic [K-1:0] once;
-      select = moorea_pkg::cell_select(bound_cell[port]);
-      for (int j = 0; j < K; j++) begin
-        bank[j] = bound_bank[port][j] | bound_bank[port][K + j];
-      end
-      once = '0;
-      for (int c = 0; c < 64; c++) begin
-        once = once | (open_once[c] & {K{select[c]}});
-      end
-      bound_once[port] <= (once & bank) != '0;
+      bound_once[port] <= (cell_granted & moorea_pkg::cell_select(bound_cell[port])) == '0;
     end
   end
 
@@ -342,9 +353,15 @@ module bank_allocator #(
   // Each head takes the first open bank from a start spread by its rank among the heads
   // of its region, so up to K heads with all banks open choose different banks. At K = 3
   // a region has no spare write at full link load, so each head also names a second
-  // choice for a bank that no head chose first.
+  // choice for a bank that no head chose first. A bank serves the heads that have some
+  // banks closed before those with every bank open, and a head with every bank open
+  // names second a bank that no restricted head of its region can take, where there is
+  // one, so that a head with a free choice does not take the only banks of the others.
   logic [5:0][2:0]           rank;
   logic [5:0][K-1:0]         usable;
+  logic [5:0]                unrestricted;
+  logic [1:0][K-1:0]         restricted_banks;
+  logic [5:0][K-1:0]         second_usable;
   logic [5:0][K-1:0]         choice;
   logic [5:0][K-1:0]         second;
 
@@ -358,6 +375,21 @@ module bank_allocator #(
       for (int j = 0; j < K; j++) begin
         usable[p][j] = open_bank[p][j] && !bound_busy[K * 32'(head_region[p]) + j];
       end
+      unrestricted[p] = open_bank[p] == '1;
+    end
+
+    for (int r = 0; r < 2; r++) begin
+      restricted_banks[r] = '0;
+      for (int p = 0; p < 6; p++) begin
+        restricted_banks[r] = restricted_banks[r] |
+                              (open_bank[p] & {K{candidate[p] && head_region[p] == 1'(r) && !unrestricted[p]}});
+      end
+    end
+
+    for (int p = 0; p < 6; p++) begin
+      logic [K-1:0] spare;
+      spare = usable[p] & ~restricted_banks[head_region[p]];
+      second_usable[p] = unrestricted[p] && spare != '0 ? spare : usable[p];
     end
 
     for (int p = 0; p < 6; p++) begin
@@ -377,12 +409,27 @@ module bank_allocator #(
       second[p] = '0;
       found = 1'b0;
       for (int offset = 1; offset <= K; offset++) begin
-        if (!found && usable[p][(32'(start) + K - offset) % K]) begin
+        if (!found && second_usable[p][(32'(start) + K - offset) % K]) begin
           second[p][(32'(start) + K - offset) % K] = 1'b1;
           found = 1'b1;
         end
       end
       second[p] = second[p] & ~choice[p];
+    end
+  end
+
+  // service order of the fifo heads at a bank: urgent ports first, then heads with some
+  // banks closed, then the round robin
+  logic [5:0][5:0] served_before;
+
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      for (int q = 0; q < 6; q++) begin
+        served_before[q][p] = q != p && ((urgent[q] && !urgent[p]) ||
+                                         (urgent[q] == urgent[p] && !unrestricted[q] && unrestricted[p]) ||
+                                         (urgent[q] == urgent[p] && unrestricted[q] == unrestricted[p] &&
+                                          rotation_ahead[q][p]));
+      end
     end
   end
 
@@ -412,7 +459,7 @@ module bank_allocator #(
         second_winner[b][p] = chosen_second[b][p] && chosen[b] == '0;
         bound_winner[b][p] = bound_request[b][p];
         for (int q = 0; q < 6; q++) begin
-          if (chosen[b][q] && ahead[q][p]) begin
+          if (chosen[b][q] && served_before[q][p]) begin
             first_winner[b][p] = 1'b0;
           end
           if (chosen_second[b][q] && ahead[p][q]) begin

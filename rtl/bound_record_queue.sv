@@ -1,6 +1,6 @@
 module bound_record_queue #(
   parameter int NUM_BANKS = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -64,14 +64,37 @@ module bound_record_queue #(
   end
 
   always_comb begin
-    head_bank = '0;
-    head_cell = '0;
     head_data = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      head_bank = head_bank | (bank[index] & {NUM_BANKS{read_select[index]}});
-      head_cell = head_cell | (cell_index[index] & {6{read_select[index]}});
       head_data = head_data | (data[index] & {128{read_select[index]}});
     end
+  end
+
+  // the bank and cell of the head are registers of their own, because they start the
+  // allocator's bank choice; a push into a queue that is empty after this cycle's pop
+  // is the next head
+  logic [DEPTH-1:0]     head_select;
+  logic [NUM_BANKS-1:0] next_bank;
+  logic [5:0]           next_cell;
+
+  assign head_select = pop ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+
+  always_comb begin
+    next_bank = '0;
+    next_cell = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      next_bank = next_bank | (bank[index] & {NUM_BANKS{head_select[index]}});
+      next_cell = next_cell | (cell_index[index] & {6{head_select[index]}});
+    end
+    if (push && count == ($clog2(DEPTH)+1)'(pop)) begin
+      next_bank = push_bank;
+      next_cell = push_cell;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bank <= next_bank;
+    head_cell <= next_cell;
   end
 
 endmodule

@@ -37,10 +37,11 @@ module import_crossbar #(
   logic [5:0][127:0]          head_data;
   logic [5:0]                 filling;
   logic [5:0]                 taken;
-  // three copies of the take register share its loads: the fifo pointers, the head
-  // selects here and the allocator's lookups
+  // four copies of the take register share its loads: the fifo pointers, the head
+  // selects here, the allocator's lookups and the cell selects in front of them
   (* keep *) logic [5:0]      taken_fifo;
   (* keep *) logic [5:0]      taken_lookup;
+  (* keep *) logic [5:0]      taken_cell;
   logic [5:0]                 take;
   logic                       mark_stale;
 
@@ -62,27 +63,28 @@ module import_crossbar #(
     );
 
     record_fifo u_fifo (
-      .clk           (clk),
-      .reset         (reset),
-      .port_reset    (port_reset[port]),
-      .half_valid    (half_valid[port]),
-      .half_second   (half_second[port]),
-      .half_data     (half_data[port]),
-      .half_commit   (half_commit[port]),
-      .half_rewind   (half_rewind[port]),
-      .step_activate (step_activate),
-      .mark_stale    (mark_stale),
-      .advance       (taken_fifo[port]),
-      .head_valid    (fifo_valid[port]),
-      .head_stale    (fifo_stale[port]),
-      .head_commit   (fifo_commit[port]),
-      .head_parity   (fifo_parity[port]),
-      .head_count_ok (fifo_count_ok[port]),
-      .head_region   (fifo_region[port]),
-      .head_cell     (fifo_cell[port]),
-      .next_cell     (next_cell[port]),
-      .head_data     (head_data[port]),
-      .filling       (filling[port])
+      .clk            (clk),
+      .reset          (reset),
+      .port_reset     (port_reset[port]),
+      .half_valid     (half_valid[port]),
+      .half_second    (half_second[port]),
+      .half_data      (half_data[port]),
+      .half_commit    (half_commit[port]),
+      .half_rewind    (half_rewind[port]),
+      .step_activate  (step_activate),
+      .mark_stale     (mark_stale),
+      .advance        (taken_fifo[port]),
+      .advance_lookup (taken_cell[port]),
+      .head_valid     (fifo_valid[port]),
+      .head_stale     (fifo_stale[port]),
+      .head_commit    (fifo_commit[port]),
+      .head_parity    (fifo_parity[port]),
+      .head_count_ok  (fifo_count_ok[port]),
+      .head_region    (fifo_region[port]),
+      .head_cell      (fifo_cell[port]),
+      .next_cell      (next_cell[port]),
+      .head_data      (head_data[port]),
+      .filling        (filling[port])
     );
   end
 
@@ -112,10 +114,12 @@ module import_crossbar #(
       taken <= '0;
       taken_fifo <= '0;
       taken_lookup <= '0;
+      taken_cell <= '0;
     end else begin
       taken <= take;
       taken_fifo <= take;
       taken_lookup <= take;
+      taken_cell <= take;
     end
   end
 

@@ -10,6 +10,7 @@ module record_fifo (
   input  logic             step_activate,
   input  logic             mark_stale,
   input  logic             advance,
+  input  logic             advance_lookup,
   output logic [1:0]       head_valid,
   output logic [1:0]       head_stale,
   output logic [1:0]       head_commit,
@@ -42,7 +43,6 @@ module record_fifo (
   logic [15:0]        entry_write;
   logic [128:0]       write_entry;
   logic [15:0][9:0]   entry_control;
-  logic [1:0][15:0]   next_select;
   logic [1:0][9:0]    next_control;
   logic [1:0]         next_stale;
 
@@ -155,22 +155,31 @@ module record_fifo (
   end
 
   // the two entries at the head in the next cycle
+  // The control fields of the head, the next and the one after it are selected before
+  // the take, so that the take register passes one mux on the way to the allocator's
+  // lookup.
   for (genvar index = 0; index < 16; index++) begin : g_control
     assign entry_control[index] = {entry[index][128:121], entry[index][1:0]};
   end
 
-  assign next_select[0] = advance ? read_select_next : read_select;
-  assign next_select[1] = advance ? read_select_after : read_select_next;
+  logic [2:0][9:0] position_control;
+  logic [2:0]      position_stale;
 
   always_comb begin
+    position_control = '0;
+    position_stale = '0;
+    for (int index = 0; index < 16; index++) begin
+      position_control[0] = position_control[0] | (entry_control[index] & {10{read_select[index]}});
+      position_control[1] = position_control[1] | (entry_control[index] & {10{read_select_next[index]}});
+      position_control[2] = position_control[2] | (entry_control[index] & {10{read_select_after[index]}});
+      position_stale[0] = position_stale[0] | (stale[index] & read_select[index]);
+      position_stale[1] = position_stale[1] | (stale[index] & read_select_next[index]);
+      position_stale[2] = position_stale[2] | (stale[index] & read_select_after[index]);
+    end
     for (int head = 0; head < 2; head++) begin
-      next_control[head] = '0;
-      next_stale[head] = 1'b0;
-      for (int index = 0; index < 16; index++) begin
-        next_control[head] = next_control[head] | (entry_control[index] & {10{next_select[head][index]}});
-        next_stale[head] = next_stale[head] | (stale[index] & next_select[head][index]);
-      end
-      next_cell[head] = next_control[head][7:2];
+      next_control[head] = advance ? position_control[head + 1] : position_control[head];
+      next_stale[head] = advance ? position_stale[head + 1] : position_stale[head];
+      next_cell[head] = advance_lookup ? position_control[head + 1][7:2] : position_control[head][7:2];
     end
   end
 
