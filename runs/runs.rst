@@ -516,6 +516,27 @@ where their figures come from. r9 was the first run to reach GDS.
      - not run
      - 165,619 / 188,303
      - 29,265
+   * - r28
+     - 43e2d4c (flow 66e4fdc, ``make handoff``)
+     - global route failed with overflow (``r28_global_route.rst``); placement repair
+       -41.8 ps, after the tree -129.4 ps
+     - -188.0
+     - -74,000
+     - +12.4
+     - 1,036
+     - not run
+     - 165,619 / 190,544
+     - not recorded
+   * - r29
+     - bbab3b9 (``make global_route``)
+     - detailed placement (``r29_layout.rst``)
+     - -252.4
+     - -96,900
+     - +12.4
+     - not run
+     - not run
+     - 164,917 / 188,691
+     - 29,022
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
