@@ -25,6 +25,9 @@ of r28 overflowed at 0.62 in the channel between the bank rows.
    * - hold, ideal clocks
      - +12.4 ps
      - +12.4 ps
+   * - setup after the placement timing repair
+     - -118.7 ps, TNS -38.3 ns (711 endpoints), worst at ``waited``; 61.7 min
+     - -41.8 ps, TNS -10.4 ns (624 endpoints); 20.1 min (r28)
 
 The worst endpoint of each group::
 
@@ -50,9 +53,15 @@ The pair sweep fell from -53.3 ps in r27 to -218.9 ps; the picture shows the
 scheduler split between the junction and the east end of the foot at the lower
 density. Its path was not read.
 
-The placement setup budget of -44 ps is missed by about 210 ps. The grant path needs
+The placement setup budget of -44 ps is missed by about 210 ps, and the placement
+repair leaves -118.7 ps against -41.8 ps for the previous RTL. The grant path needs
 its choice split over two cycles or the open banks of both FIFO entries resolved
 before the take register, which this run does not do.
+
+The tree stage started after the placement repair. Its result, the global route and
+the later stages are not part of this record: not run or not finished are the tree,
+the global route and its overflow at the new density, the detailed route, the ECO, the
+finish, ``make handoff`` and the sign-off.
 
 .. image:: r29_place.png
    :width: 320

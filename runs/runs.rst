@@ -529,9 +529,9 @@ where their figures come from. r9 was the first run to reach GDS.
      - not recorded
    * - r29
      - bbab3b9 (``make global_route``)
-     - detailed placement (``r29_layout.rst``)
-     - -252.4
-     - -96,900
+     - placement repair (``r29_layout.rst``)
+     - -252.4 (-118.7 after repair)
+     - -96,900 (-38,300 after repair)
      - +12.4
      - not run
      - not run
