@@ -58,10 +58,12 @@ repair leaves -118.7 ps against -41.8 ps for the previous RTL. The grant path ne
 its choice split over two cycles or the open banks of both FIFO entries resolved
 before the take register, which this run does not do.
 
-The tree stage started after the placement repair. Its result, the global route and
-the later stages are not part of this record: not run or not finished are the tree,
-the global route and its overflow at the new density, the detailed route, the ECO, the
-finish, ``make handoff`` and the sign-off.
+The tree stage started after the placement repair. Its setup repair against
+propagated clocks stood at -178.8 ps (TNS -117.8 ns, 3,061 endpoints) after 1,237
+iterations, 56 minutes into the stage, when the run was stopped to land this record.
+Not run or not finished: the tree stage, the global route and its overflow at the
+new density, the detailed route, the ECO, the finish, ``make handoff`` and the
+sign-off.
 
 .. image:: r29_place.png
    :width: 320

@@ -529,7 +529,7 @@ where their figures come from. r9 was the first run to reach GDS.
      - not recorded
    * - r29
      - bbab3b9 (``make global_route``)
-     - placement repair (``r29_layout.rst``)
+     - placement repair; tree stage stopped at -178.8 ps (``r29_layout.rst``)
      - -252.4 (-118.7 after repair)
      - -96,900 (-38,300 after repair)
      - +12.4
