@@ -5,13 +5,15 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: ci ci-signoff ci-placed ci-early ci-flow model four-state four-state-bad scan-shift scan-shift-bad handoff signoff clean clock-trees bench-banks-6
+.PHONY: ci ci-signoff ci-placed ci-early ci-flow model four-state four-state-bad scan-shift scan-shift-bad handoff signoff clean clock-trees bench-banks-6 \
+	bench-banks-6-long
 
 # every landing: lock, design, bench, coverage and mutants, the four-state reset
 # simulation and the bench at NUM_BANKS = 6 beside the flow through detailed placement,
-# which is followed by the early constraint check and the floorplan check
+# which is followed by the early constraint check and the floorplan check; -k runs every
+# part when another has failed, and the target still fails
 ci:
-	$(MAKE) -j 4 ci-signoff ci-placed four-state bench-banks-6
+	$(MAKE) -k -j 4 ci-signoff ci-placed four-state bench-banks-6
 
 ci-placed: ci-flow
 	$(MAKE) -j 2 ci-early floorplan_check
@@ -96,26 +98,31 @@ four-state:
 # the bench at NUM_BANKS = 6 on the full_load cases that scale with K, the four seeds of a
 # case side by side; a run fails unless it prints BENCH PASS and no BENCH FAIL
 BANKS_6 = build/bench_banks_6
+BANKS_6_BENCH = $(BANKS_6)/obj/Vmoorea_imp_tb
 BANKS_6_CASES = main alternate four_ports one_bank last_atoms one_bank_odd surplus_bound surplus_bound_odd \
 	surplus_bound_late surplus_bound_groups cell_order cell_order_shuffled alternate_k region_k two_cells \
-	large_cells
+	large_cells port_orders two_cells_random
 BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_LOG_FAILED = grep -q 'BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log
 
-bench-banks-6:
-	mkdir -p $(BANKS_6)/runs
+$(BANKS_6_BENCH): $(BENCH_FILES) $(wildcard rtl/models/*.sv) tests/four_state/ICGx1_ASAP7_75t_R.v
+	mkdir -p $(BANKS_6)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module moorea_imp_tb -O2 \
 		+define+MOOREA_NUM_BANKS=6 $(BENCH_FILES) rtl/models/*.sv tests/four_state/ICGx1_ASAP7_75t_R.v \
 		--Mdir $(BANKS_6)/obj > $(BANKS_6)/build.log 2>&1 || { grep -m 5 Error $(BANKS_6)/build.log; exit 1; }
+
+bench-banks-6: $(BANKS_6_BENCH)
+	mkdir -p $(BANKS_6)/runs
 	status=0; \
 	for name in $(BANKS_6_CASES); do \
 		for seed in 1 2 3 4; do \
-			timeout 300 $(BANKS_6)/obj/Vmoorea_imp_tb +test=full_load +case=$$name +seed=$$seed \
+			timeout 300 $(BANKS_6_BENCH) +test=full_load +case=$$name +seed=$$seed \
 				> $(BANKS_6)/runs/$$name.$$seed.log 2>&1 & \
 		done; \
 		wait; \
 		for seed in 1 2 3 4; do \
 			log=$(BANKS_6)/runs/$$name.$$seed.log; \
-			if grep -q 'BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+			if $(BENCH_LOG_FAILED); then \
 				echo "$$name seed $$seed: FAIL"; \
 				grep -m 3 'BENCH FAIL' $$log; \
 				status=1; \
@@ -123,6 +130,35 @@ bench-banks-6:
 				echo "$$name seed $$seed: pass"; \
 			fi; \
 		done; \
+	done; \
+	exit $$status
+
+# long runs at NUM_BANKS = 6, outside CI: port_orders on 16 seeds, and on each of 36 seeds
+# 2,000 steps of two_cells_random and 5,000 rounds of alternate, six runs at a time on the
+# binary of bench-banks-6, about 21 minutes when every run passes
+BANKS_6_LONG_RUNS = $(foreach seed,$(shell seq 1 16),port_orders:$(seed):) \
+	$(foreach seed,$(shell seq 1 36),two_cells_random:$(seed):+steps=2000 alternate:$(seed):+rounds=5000)
+
+bench-banks-6-long: $(BANKS_6_BENCH)
+	mkdir -p $(BANKS_6)/long
+	status=0; \
+	for run in $(BANKS_6_LONG_RUNS); do \
+		IFS=: read -r name seed options <<< "$$run"; \
+		while [ $$(jobs -rp | wc -l) -ge 6 ]; do wait -n; done; \
+		timeout 900 $(BANKS_6_BENCH) +test=full_load +case=$$name +seed=$$seed $$options \
+			> $(BANKS_6)/long/$$name.$$seed.log 2>&1 & \
+	done; \
+	wait; \
+	for run in $(BANKS_6_LONG_RUNS); do \
+		IFS=: read -r name seed options <<< "$$run"; \
+		log=$(BANKS_6)/long/$$name.$$seed.log; \
+		if $(BENCH_LOG_FAILED); then \
+			echo "$$name seed $$seed: FAIL"; \
+			grep -m 1 'BENCH FAIL' $$log; \
+			status=1; \
+		else \
+			echo "$$name seed $$seed: pass"; \
+		fi; \
 	done; \
 	exit $$status
 

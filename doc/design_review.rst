@@ -5,7 +5,7 @@ Moorea-IMP Design Review
 The plan was reviewed against the requirements alone before design work started, by
 working concrete cases through it. Rows R1 to R13 are the faults found then. Rows S1 to
 S6 are further cases found later by reading the plan, each fixed in the plan before
-the RTL concerned. Rows T1 to T11 are faults found in bench runs, by reading the RTL
+the RTL concerned. Rows T1 to T12 are faults found in bench runs, by reading the RTL
 after it was written, or by a review of a changed part of the plan against the
 requirements alone (T7). T1, T2, T3 and T7 changed the crossbar architecture, and T3
 replaced the fixes of T1 and T2. Bench runs are named as in the *Moorea-IMP
@@ -203,7 +203,7 @@ capacity, steps, backpressure, full_load and late_records.
        by its rank (fuller FIFOs first, then round robin), and each bank grants the
        highest-ranked head that chose it. The order of a cell's atoms in
        its slots is free. A record left with one open bank that does not get it at
-       once waits in a 4-entry bound queue of its port (see T7).
+       once waits in a bound queue of its port, now of 3 entries (see T7 and T11).
      - full_load (every case above, two seeds), workload, capacity
    * - T4
      - A surplus record that reached its FIFO head after its step had ended waited for
@@ -240,7 +240,7 @@ capacity, steps, backpressure, full_load and late_records.
        region of the earlier step's registers and could take a slot of the other
        region.
      - high
-     - A bound head asks for its bank once and then waits in a 4-entry bound queue of
+     - A bound head asks for its bank once and then waits in a 3-entry bound queue of
        its port, whose heads take their banks ahead of FIFO heads. An atom that arrived
        before the activation of the running step is dropped at the FIFO head.
      - full_load (one_bank, last_atoms), late_records (misplaced, behind_commit)
@@ -311,3 +311,17 @@ capacity, steps, backpressure, full_load and late_records.
        and banks).
      - full_load at ``NUM_BANKS`` = 6 (``make bench-banks-6``, with two_cells and
        large_cells, seeds 1 to 4), large_cells seeds 1 to 40 at 6, full_load at 8
+   * - T12
+     - At ``NUM_BANKS`` = 6, two tower cells of 364 and 404 atoms in fixed per-port
+       orders, two tower cells of random counts with one plate atom sent first, and 64
+       cells of 13 and 11 atoms over long runs lose records at full link load. Bank
+       cycles go idle because the bank choice ignores the round of a free slot, because
+       the choice is not a maximum matching, and because a bound queue head that waits a
+       cycle for its lookup holds its bank.
+     - high
+     - None yet: the fault is open and the README lists it. A trial choice by free
+       slots and by banks that no other cell can take fixed the first two inputs but
+       lost records in ``cell_order`` and ``alternate_k`` and went over the cell
+       ceiling, so it was not kept.
+     - full_load ``port_orders`` and ``two_cells_random`` in ``make bench-banks-6``, and
+       ``make bench-banks-6-long``; both fail on this RTL

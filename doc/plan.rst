@@ -230,7 +230,7 @@ cycle, twice its arrival rate. A head that is not granted asks again in the next
 A head whose cell is in its last three rounds and has free slots in one bank only is
 bound to that bank, because the flags then cover every slot that the cell has left. If
 an asking bound queue head already holds that bank, or the head has waited a cycle and
-is not granted now, it moves into its port's bound queue of 4 entries instead, so that the
+is not granted now, it moves into its port's bound queue of 3 entries instead, so that the
 records behind it go on to the other banks. Each bank first serves the bound queue heads
 that ask for it, in the same rank order, and a FIFO head never chooses a bank that an
 asking bound queue head holds. The open bank of a bound queue head is looked up and
@@ -1001,6 +1001,29 @@ record of the full one. The cases ``cell_order``, ``cell_order_shuffled``,
 with ``+case``, so that a full_load run without it keeps its length. The number of
 steps of ``large_cells`` is set with ``+steps`` and is 40 by default.
 
+The cases ``port_orders`` and ``two_cells_random`` also run only when named. Every one of
+their steps is checked through plate cell 2, whose one atom pairs with every tower
+record. The crossbar's port rotation and, at K = 3, its start bank repeat every 6 cycles
+from the release of the core reset, so these cases place the ``step_start`` pulse at a
+chosen phase of that count, and one idle edge on all twelve lanes moves the records to
+the other cycle parity. Their seed also sets the core reset length (16 to 31 cycles) and
+a wait of 0 to 2,047 cycles before the links start, so that the frames start at
+different words. ``make bench-banks-6-long`` runs them, and ``alternate``, over many
+more steps outside CI: ``port_orders`` with seeds 1 to 16, and with seeds 1 to 36
+``two_cells_random`` for 2,000 steps and ``alternate`` for 5,000 rounds.
+
+The per-port cell sequences of ``port_orders`` are (0 and 1 are the tower cells, 2 is the
+plate atom, port 0 on the first line):
+
+.. code-block:: text
+
+   210110100011101110100010111000110110010100010010010101000010011111110110101111110011001111000000101010001010000011101100100110011
+   00010110001001110011101111100111010011011111101001101001111101011100001010011100010110001001011110100000110001111100010101101110
+   11110001010011100110101101100001010111010101010001110111010000000000001011011011001100101101110101010100000001111111110100011011
+   01000011000000011001001111101110001111110010100001111110001111100111110110111101011110000101011100111001100000110101100000100110
+   01111111100110100110101011011011110001111100111011100011010100111011011000111000111111001010001111000000001001001010011000011001
+   01011101011000011100101101010110011001000101100000110111111011101111101000100100111101111000001101000111010001110101100011101111
+
 .. list-table::
    :header-rows: 1
    :widths: 26 40 34
@@ -1053,6 +1076,16 @@ steps of ``large_cells`` is set with ``+steps`` and is 40 by default.
        other region, new counts in every step
      - each cell split over the six ports in random shares within an eighth of an even
        share, each port's atoms shuffled and sent in packets of eight back to back
+   * - ``port_orders``
+     - tower cells 0 and 1 of 364 and 404 atoms (first slots in banks 0 and 1 at K = 3),
+       plate cell 2 of one atom, 12 steps
+     - the fixed per-port sequences below, packets of eight back to back on all six
+       ports in phase, ``step_start`` at each of the six phases, then the other parity
+   * - ``two_cells_random``
+     - tower cells 0 and 1 of half to one and a half times an even share, adding up to
+       K x 256, plate cell 2 of one atom, new counts in every step (200 steps by default)
+     - the plate atom first on one port, then an equal share of the tower atoms per port
+       in random order, packets of eight back to back, phase and parity varied by step
 
 Two Murphi models check the protocols at the smallest size at which requests collide.
 They run outside CI with ``make model``. The port protocol model covers lock, deskew,

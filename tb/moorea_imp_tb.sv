@@ -38,6 +38,10 @@ module moorea_imp_tb;
   // the ports manual states it
   localparam int EMPTY_STEP_CYCLES = 3;
 
+  // the crossbar's port rotation repeats every 6 cycles from the release of the core
+  // reset, and at K = 3 so does its start bank
+  localparam int ROTATION_CYCLES = 6;
+
   // after a lane reset alone the port must carry the payload that follows the third marker
   // the lane samples out of reset, wherever the release falls in the frame
   localparam int LANE_RECOVERY_MARKERS = 3;
@@ -244,6 +248,7 @@ module moorea_imp_tb;
   longint  done_due = -1;
   longint  activation_cycle = 0;
   longint  done_cycle = 0;
+  longint  core_release_cycle = 0;
   longint  valid_watch_from = -1;
   longint  first_valid_cycle = -1;
 
@@ -438,8 +443,9 @@ module moorea_imp_tb;
 
   // resets and links
 
-  task automatic pulse_step_start(bit exact);
+  task automatic pulse_step_start(bit exact, int phase = -1);
     @(negedge bench_clk);
+    while (phase >= 0 && (cycle - core_release_cycle) % ROTATION_CYCLES != phase) @(negedge bench_clk);
     step_start = 1;
     if (exact) fall_due = cycle + START_TO_FALL_CYCLES;
     @(negedge bench_clk);
@@ -472,7 +478,10 @@ module moorea_imp_tb;
       done_due = -1;
     end
     wait_cycles(length);
-    if (core) core_rst_n = 1;
+    if (core) begin
+      core_rst_n = 1;
+      core_release_cycle = cycle;
+    end
     rx_rst_n |= lanes;
     for (int port = 0; port < 6; port++)
       if (ports[port]) begin
@@ -529,6 +538,16 @@ module moorea_imp_tb;
   task automatic stop_links();
     lane_run = '0;
     @(negedge bench_clk);
+  endtask
+
+  // one idle edge at the same word on every lane moves the slots to the other cycle parity
+  task automatic hold_one_edge();
+    @(posedge bench_clk);
+    #(period_ns / 4.0);
+    lane_hold = '1;
+    @(posedge bench_clk);
+    #(period_ns / 4.0);
+    lane_hold = '0;
   endtask
 
   // configuration
@@ -680,15 +699,18 @@ module moorea_imp_tb;
     wait_cycles(100);
   endtask
 
-  // configure, commit, start and wait for the barrier
-  task automatic open_step(int config_port, logic [5:0] commit_ports, string what);
+  // configure, commit, start and wait for the barrier; a pulse at a phase of the rotation
+  // waits until the configuration and the commits have landed, so that the pulse and not
+  // the last commit sets the cycle of the fall
+  task automatic open_step(int config_port, logic [5:0] commit_ports, string what, int phase = -1);
     packet_t unused;
     bit empty_mask;
     empty_mask = model.port_mask() == 0;
     void'(send_config(config_port, -1, unused));
     send_commits(commit_ports);
     if (empty_mask) wait_config_landed(config_port);
-    pulse_step_start(0);
+    if (phase >= 0) wait_senders(commit_ports | (6'b1 << config_port), 100);
+    pulse_step_start(phase >= 0, phase);
     wait_activation(4000, what);
     next_index = 0;
   endtask
@@ -1924,12 +1946,18 @@ module moorea_imp_tb;
   // atom orders of a full-load step: shuffled, or the even cells' atoms before the odd
   // cells' atoms, each group in rounds of one atom per cell; CELL_ORDER sends the atoms
   // cell by cell and deals them to the ports one at a time instead of in packets, and
-  // RUNS_OF_FOUR and PORT_SHARES build the sequence of each port on its own
+  // RUNS_OF_FOUR, PORT_SHARES and LISTED_CELLS build the sequence of each port on its own,
+  // LISTED_CELLS from the cells that the caller puts in port_cells
   typedef enum {SHUFFLED, EVEN_CELLS_FIRST, SINGLES_TWICE, SINGLES_TWICE_LAST, CELL_ORDER, RUNS_OF_FOUR,
-                PORT_SHARES} atom_order_t;
+                PORT_SHARES, LISTED_CELLS} atom_order_t;
 
   // tower cells take counts a and b in groups of this many cells
   int count_group = 1;
+
+  port_lists port_cells = new();
+
+  // phase in the rotation of the first lane word of the last full-load step's records
+  int first_record_phase = -1;
 
   real lowest_sent_rate = 1.0;
 
@@ -2039,7 +2067,7 @@ module moorea_imp_tb;
   // every port of the list that is not empty sends its atoms back to back; the step must
   // end within the bound, and tail returns the cycles from the last lane word to its end
   task automatic full_load_step(logic [5:0] sending, int config_port, string what, bit show,
-                                output longint tail, input atom_order_t order = SHUFFLED);
+                                output longint tail, input atom_order_t order = SHUFFLED, input int phase = -1);
     slot_t all [$];
     port_lists lists = new();
     int first_probe [6];
@@ -2057,7 +2085,7 @@ module moorea_imp_tb;
     real sent_rate;
     real stored_rate;
 
-    open_step(config_port, 6'h3F, what);
+    open_step(config_port, 6'h3F, what, phase);
     if (order == SHUFFLED) begin
       for (int cell_id = 0; cell_id < 64; cell_id++)
         for (int atom = 0; atom < cell_count[cell_id]; atom++) all.push_back(new_atom(cell_id));
@@ -2069,6 +2097,12 @@ module moorea_imp_tb;
       deal_runs(sending, lists, all);
     end else if (order == PORT_SHARES) begin
       deal_shares(sending, lists, all);
+    end else if (order == LISTED_CELLS) begin
+      for (port = 0; port < 6; port++)
+        for (int index = 0; index < port_cells.cells[port].items.size(); index++) begin
+          all.push_back(new_atom(port_cells.cells[port].items[index]));
+          lists.slots[port].add(all[all.size() - 1]);
+        end
     end else begin
       // with SINGLES_TWICE the one-atom cells come first and the atom of each is sent twice
       // in a row, so that the copy waits behind the original and is dropped as a surplus
@@ -2097,7 +2131,7 @@ module moorea_imp_tb;
     // deal packets of eight, or single atoms, to the sending ports in turn
     port = 0;
     deal_size = order == CELL_ORDER ? 1 : PACKET_SLOTS;
-    if (order != RUNS_OF_FOUR && order != PORT_SHARES)
+    if (order != RUNS_OF_FOUR && order != PORT_SHARES && order != LISTED_CELLS)
       for (int index = 0; index < all.size(); index += deal_size) begin
         while (!sending[port]) port = (port + 1) % 6;
         for (int slot = index; slot < index + deal_size && slot < all.size(); slot++)
@@ -2134,6 +2168,7 @@ module moorea_imp_tb;
           end
         // pairs still to sweep at the plan's pair rate
         bound = IMPORT_TAIL_CYCLES + longint'(real'(model.pairs_expected) / PAIR_RATE_TARGET);
+        first_record_phase = int'((first_word - core_release_cycle) % ROTATION_CYCLES);
       end
       if (bound >= 0 && cycle > last_word + bound) begin
         missing = model.pairs_expected == 0 ? "" : {"; cells in no pair:", model.cells_not_seen()};
@@ -2142,6 +2177,7 @@ module moorea_imp_tb;
         while (model.step_running && cycle < last_word + bound + LATE_LOOK_CYCLES) @(negedge bench_clk);
         ending = model.step_running ? $sformatf("still not done after %0d more cycles", LATE_LOOK_CYCLES) :
                                       $sformatf("done %0d cycles after the last lane word", done_cycle - last_word);
+        if (phase >= 0) ending = {ending, $sformatf("; first record at phase %0d", first_record_phase)};
         fail($sformatf("%s: step not done %0d cycles after the last lane word (%0d of %0d pairs)%s; %s",
                        what, bound, model.pairs_checked, model.pairs_expected, missing, ending));
         return;
@@ -2308,16 +2344,119 @@ module moorea_imp_tb;
              name, steps, worst, beyond_pairs, lowest_sent_rate, "records sent per port per cycle at least");
   endtask
 
+  // cell of every record of a port, one digit a record, for tower cells of 364 and 404
+  // atoms and plate cell 2
+  function automatic string port_order(int port);
+    case (port)
+      0: return "210110100011101110100010111000110110010100010010010101000010011111110110101111110011001111000000101010001010000011101100100110011";
+      1: return "00010110001001110011101111100111010011011111101001101001111101011100001010011100010110001001011110100000110001111100010101101110";
+      2: return "11110001010011100110101101100001010111010101010001110111010000000000001011011011001100101101110101010100000001111111110100011011";
+      3: return "01000011000000011001001111101110001111110010100001111110001111100111110110111101011110000101011100111001100000110101100000100110";
+      4: return "01111111100110100110101011011011110001111100111011100011010100111011011000111000111111001010001111000000001001001010011000011001";
+      5: return "01011101011000011100101101010110011001000101100000110111111011101111101000100100111101111000001101000111010001110101100011101111";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic void shuffle_cells(ref int cells [$]);
+    int swap;
+    int other;
+    for (int index = cells.size() - 1; index > 0; index--) begin
+      other = random.below(index + 1);
+      swap = cells[index];
+      cells[index] = cells[other];
+      cells[other] = swap;
+    end
+  endfunction
+
+  // tower cells of 364 and 404 atoms fill the region at K = 3 with their first slots in
+  // banks 0 and 1, and every port sends its fixed order of cells; the pulse takes each phase
+  // of the rotation, then one idle edge moves the records to the other cycle parity and
+  // the pulse takes every phase again
+  task automatic port_order_steps(string name);
+    longint tail;
+    string order;
+    string phases;
+
+    phases = "";
+    for (int step = 0; step < 2 * ROTATION_CYCLES; step++) begin
+      if (step == ROTATION_CYCLES) hold_one_edge();
+      set_grid(2, 1, 1);
+      cell_shift = 8;
+      cell_count[0] = 364;
+      cell_count[1] = 404;
+      cell_count[2] = 1;
+      for (int port = 0; port < 6; port++) begin
+        port_cells.cells[port].clear();
+        order = port_order(port);
+        for (int index = 0; index < order.len(); index++) port_cells.cells[port].add(order.substr(index, index).atoi());
+      end
+      full_load_step(6'h3F, step % 6, $sformatf("%s step %0d phase %0d", name, step, step % ROTATION_CYCLES), 1, tail,
+                     LISTED_CELLS, step % ROTATION_CYCLES);
+      phases = {phases, $sformatf(" %0d", first_record_phase)};
+    end
+    $display("%s: first records at phases%s", name, phases);
+  endtask
+
+  // two tower cells of random counts fill the region and the plate atom leads on a random
+  // port, with the tower atoms shuffled over the six ports in equal shares; the pulse phase
+  // follows the step and every sixth step turns the cycle parity of the records
+  task automatic two_cell_random_steps(string name, int steps);
+    longint tail;
+    longint worst;
+    int cells [$];
+    int plate_port;
+    string what;
+
+    watchdog_cycles = cycle + longint'(steps) * 4000 + 20000;
+    worst = 0;
+    for (int step = 0; step < steps; step++) begin
+      if (step != 0 && step % ROTATION_CYCLES == 0) hold_one_edge();
+      set_grid(2, 1, 1);
+      cell_shift = 8;
+      cell_count[0] = random.range(REGION_CAPACITY / 4, 3 * REGION_CAPACITY / 4);
+      cell_count[1] = REGION_CAPACITY - cell_count[0];
+      cell_count[2] = 1;
+      plate_port = random.below(6);
+
+      cells.delete();
+      repeat (cell_count[0]) cells.push_back(0);
+      repeat (cell_count[1]) cells.push_back(1);
+      shuffle_cells(cells);
+      for (int port = 0; port < 6; port++) port_cells.cells[port].clear();
+      port_cells.cells[plate_port].add(2);
+      foreach (cells[index]) port_cells.cells[index % 6].add(cells[index]);
+
+      what = $sformatf("%s step %0d phase %0d, cells %0d and %0d, plate atom on port %0d", name, step,
+                       step % ROTATION_CYCLES, cell_count[0], cell_count[1], plate_port);
+      full_load_step(6'h3F, step % 6, what, 0, tail, LISTED_CELLS, step % ROTATION_CYCLES);
+      if (tail > worst) worst = tail;
+    end
+    $display("%s: %0d steps, done at most %0d cycles after the last lane word", name, steps, worst);
+  endtask
+
   task automatic test_full_load();
     int rounds;
     int steps;
+    int reset_length;
+    int link_delay;
 
     rounds = 4;
     steps = 120;
     void'($value$plusargs("rounds=%d", rounds));
     void'($value$plusargs("steps=%d", steps));
-    watchdog_cycles = 400000 + 2500 * steps;
-    apply_reset(1, '1, 16);
+    watchdog_cycles = 400000 + 2500 * steps + 2000 * rounds;
+
+    // the rotation cases take a reset of random length and start the links at a random
+    // word, so that every seed meets the rotation with other frame positions
+    reset_length = 16;
+    link_delay = 0;
+    if (case_named("port_orders") || case_named("two_cells_random")) begin
+      reset_length = 16 + random.below(16);
+      link_delay = random.below(FRAME_WORDS);
+    end
+    apply_reset(1, '1, reset_length);
+    wait_cycles(link_delay);
     start_links(6'h3F);
 
     // 64 tower cells of 4K atoms, so that every cell's first atom lies in bank 0, shuffled
@@ -2372,6 +2511,15 @@ module moorea_imp_tb;
       steps = 40;
       void'($value$plusargs("steps=%d", steps));
       large_cell_steps("large cells", steps);
+    end
+
+    // fixed port orders and random counts of two cells that fill the region, at every
+    // phase of the rotation
+    if (case_named("port_orders")) port_order_steps("port orders");
+    if (case_named("two_cells_random")) begin
+      steps = 200;
+      void'($value$plusargs("steps=%d", steps));
+      two_cell_random_steps("two cells random", steps);
     end
 
     // 33 cells of 4K + 1 to 11K + 1 atoms average close to REGION_CAPACITY / 33
