@@ -319,9 +319,12 @@ capacity, steps, backpressure, full_load and late_records.
        the choice is not a maximum matching, and because a bound queue head that waits a
        cycle for its lookup holds its bank.
      - high
-     - None yet: the fault is open and the README lists it. A trial choice by free
-       slots and by banks that no other cell can take fixed the first two inputs but
-       lost records in ``cell_order`` and ``alternate_k`` and went over the cell
-       ceiling, so it was not kept.
+     - At K = 3 the bank choice is a maximum matching of each region's heads to its
+       banks, taken bank by bank, and a bank serves the head whose cell has more free
+       slots in it before the round robin. A bound queue head holds its bank only in a
+       cycle in which it asks. At 8 and 10 the choice is unchanged (*Moorea-IMP Design
+       Plan*, section Crossbar allocation and banks). Heuristic choices by free slots and
+       by banks that no other cell can take, with second choices, were tried first and
+       lost records in other full_load cases.
      - full_load ``port_orders`` and ``two_cells_random`` in ``make bench-banks-6``, and
-       ``make bench-banks-6-long``; both fail on this RTL
+       ``make bench-banks-6-long``, which failed before the matching and pass with it

@@ -222,7 +222,22 @@ that wins both takes its first choice. At K = 3 a region has no spare write at f
 link load, and an RTL without second choices overflowed a FIFO in one of eight runs of
 the full-load cases at K = 3. The choice is not a maximum matching of heads to banks in
 every case. For example, when a head open to bank 0 only and a head open to banks 0 and
-1 both choose bank 0 and a head with every bank open chooses bank 1, bank 2 stays idle. A granted
+1 both choose bank 0 and a head with every bank open chooses bank 1, bank 2 stays idle.
+This choice is built at 8 and 10, where each region has a spare write per cycle.
+
+At K = 3 (``NUM_BANKS`` = 6) a region has no spare write at full link load, so a bank
+that stays idle while a head could use it is never made up, and the choice is a maximum
+matching of each region's heads to its three banks instead. The banks take heads one
+after the other, starting from the start bank that moves every cycle. The first bank
+takes only heads that leave two writes to the other two banks, or else one, the second
+takes only heads that leave a write to the third, and the third takes any head left.
+Every cycle therefore writes as many records as the open banks of the heads allow.
+Within those limits a bank serves the ports whose FIFO holds 10 or more slots first,
+then the head whose cell has more free slots in that bank, so that a cell fills its
+first round before its later ones and keeps its window moving, and then the round-robin
+order. There are no second choices at K = 3. A bound queue head holds its bank against
+the FIFO heads only in a cycle in which it asks, so a bound record that waits a cycle for
+its lookup leaves the bank to them. A granted
 head leaves its FIFO in the next cycle, and in that cycle the entry behind it is the
 head, so the grant reaches one register per port and a port still takes one record per
 cycle, twice its arrival rate. A head that is not granted asks again in the next cycle.

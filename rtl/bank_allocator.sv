@@ -243,18 +243,32 @@ module bank_allocator #(
     end
   end
 
-  // bound queue heads hold their banks against fifo heads from the cycle in which they ask
-  logic [5:0]           bound_looked;
-  logic [NUM_BANKS-1:0] bound_busy;
+  // bound queue heads hold their banks against fifo heads
+  // At K = 3 a region has no spare write, so only a head that asks holds its bank, and a
+  // head that waits a cycle for its lookup leaves the bank to the fifo heads. With a spare
+  // write, a head holds its bank from the cycle in which it looks up.
+  logic [5:0]                bound_looked;
+  logic [NUM_BANKS-1:0][5:0] bound_request;
+  logic [NUM_BANKS-1:0]      bound_busy;
 
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      bound_busy[b] = 1'b0;
-      for (int port = 0; port < 6; port++) begin
-        bound_busy[b] = bound_busy[b] | (bound_valid[port] & bound_looked[port] & bound_bank[port][b]);
+  generate
+    if (K == 3) begin : g_busy_asking
+      always_comb begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          bound_busy[b] = |bound_request[b];
+        end
+      end
+    end else begin : g_busy_looked
+      always_comb begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          bound_busy[b] = 1'b0;
+          for (int port = 0; port < 6; port++) begin
+            bound_busy[b] = bound_busy[b] | (bound_valid[port] & bound_looked[port] & bound_bank[port][b]);
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   // A head with one open bank in the cell's last three rounds has its slots in that bank
   // only. If that bank is held by a bound queue head, or the head has already waited a
@@ -285,7 +299,6 @@ module bank_allocator #(
   // queue head, and a head whose bank was granted to its cell in the cycle before waits a
   // cycle for the lookup to catch up.
   logic [5:0]                bound_once;
-  logic [NUM_BANKS-1:0][5:0] bound_request;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 6; port++) begin
@@ -349,137 +362,288 @@ module bank_allocator #(
     end
   end
 
-  // bank choice
-  // Each head takes the first open bank from a start spread by its rank among the heads
-  // of its region, so up to K heads with all banks open choose different banks. At K = 3
-  // a region has no spare write at full link load, so each head also names a second
-  // choice for a bank that no head chose first. A bank serves the heads that have some
-  // banks closed before those with every bank open, and a head with every bank open
-  // names second a bank that no restricted head of its region can take, where there is
-  // one, so that a head with a free choice does not take the only banks of the others.
-  logic [5:0][2:0]           rank;
-  logic [5:0][K-1:0]         usable;
-  logic [5:0]                unrestricted;
-  logic [1:0][K-1:0]         restricted_banks;
-  logic [5:0][K-1:0]         second_usable;
-  logic [5:0][K-1:0]         choice;
-  logic [5:0][K-1:0]         second;
-
-  always_comb begin
-    for (int p = 0; p < 6; p++) begin
-      rank[p] = '0;
-      for (int q = 0; q < 6; q++) begin
-        rank[p] = rank[p] + 3'(candidate[q] && head_region[q] == head_region[p] && ahead[q][p]);
-      end
-      usable[p] = '0;
-      for (int j = 0; j < K; j++) begin
-        usable[p][j] = open_bank[p][j] && !bound_busy[K * 32'(head_region[p]) + j];
-      end
-      unrestricted[p] = open_bank[p] == '1;
-    end
-
-    for (int r = 0; r < 2; r++) begin
-      restricted_banks[r] = '0;
-      for (int p = 0; p < 6; p++) begin
-        restricted_banks[r] = restricted_banks[r] |
-                              (open_bank[p] & {K{candidate[p] && head_region[p] == 1'(r) && !unrestricted[p]}});
-      end
-    end
-
-    for (int p = 0; p < 6; p++) begin
-      logic [K-1:0] spare;
-      spare = usable[p] & ~restricted_banks[head_region[p]];
-      second_usable[p] = unrestricted[p] && spare != '0 ? spare : usable[p];
-    end
-
-    for (int p = 0; p < 6; p++) begin
-      logic [BANK_BITS:0] start;
-      logic               found;
-      start = (BANK_BITS+1)'((32'(first_bank) + 32'(rank[p])) % K);
-      choice[p] = '0;
-      found = 1'b0;
-      for (int offset = 0; offset < K; offset++) begin
-        if (!found && usable[p][(32'(start) + offset) % K]) begin
-          choice[p][(32'(start) + offset) % K] = 1'b1;
-          found = 1'b1;
-        end
-      end
-
-      // the second choice is the first bank found the other way round from the start
-      second[p] = '0;
-      found = 1'b0;
-      for (int offset = 1; offset <= K; offset++) begin
-        if (!found && second_usable[p][(32'(start) + K - offset) % K]) begin
-          second[p][(32'(start) + K - offset) % K] = 1'b1;
-          found = 1'b1;
-        end
-      end
-      second[p] = second[p] & ~choice[p];
-    end
-  end
-
-  // service order of the fifo heads at a bank: urgent ports first, then heads with some
-  // banks closed, then the round robin
-  logic [5:0][5:0] served_before;
-
-  always_comb begin
-    for (int p = 0; p < 6; p++) begin
-      for (int q = 0; q < 6; q++) begin
-        served_before[q][p] = q != p && ((urgent[q] && !urgent[p]) ||
-                                         (urgent[q] == urgent[p] && !unrestricted[q] && unrestricted[p]) ||
-                                         (urgent[q] == urgent[p] && unrestricted[q] == unrestricted[p] &&
-                                          rotation_ahead[q][p]));
-      end
-    end
-  end
-
-  // each bank takes the first bound queue head that asks for it, or else the first of the
-  // fifo heads that chose it; a fifo head never chooses a bank that a bound head holds
-  // A bank that no head chose first takes the last in rank of the heads that chose it
-  // second, which is the one least likely to have won its first choice. A head that wins
-  // both takes its first choice, and its second bank stays idle as it would have without
-  // second choices.
-  logic [NUM_BANKS-1:0][5:0] chosen;
-  logic [NUM_BANKS-1:0][5:0] chosen_second;
-  logic [NUM_BANKS-1:0][5:0] first_winner;
-  logic [NUM_BANKS-1:0][5:0] second_winner;
   logic [NUM_BANKS-1:0][5:0] fifo_winner;
+
+  generate
+    if (K == 3) begin : g_matching
+      // free slots of the cell of each head in each bank, from the lookup with the grants
+      // in flight applied; both fifo entries are worked out and the take register picks one
+      logic [5:0][1:0][K-1:0][1:0] entry_free;
+      logic [5:0][K-1:0][1:0]      free;
+
+      always_comb begin
+        for (int port = 0; port < 6; port++) begin
+          for (int head = 0; head < 2; head++) begin
+            logic [K-1:0] high;
+            logic [K-1:0] low;
+            logic [K-1:0] pending;
+            logic         move;
+            high = look_high[port][head];
+            low = look_low[port][head];
+            for (int j = 0; j < K; j++) begin
+              pending[j] = (pending_granted[j] && pending_cell[j] == fifo_cell[port][head]) ||
+                           (pending_granted[K + j] && pending_cell[K + j] == fifo_cell[port][head]);
+            end
+            move = (high & low) != '0 && (high & low & ~pending) == '0;
+            for (int j = 0; j < K; j++) begin
+              logic [1:0] code;
+              code = {high[j], low[j]};
+              if (move) begin
+                entry_free[port][head][j] = (pending[j] && code != 2'd0) || code == 2'd3 ? code : code + 2'd1;
+              end else begin
+                entry_free[port][head][j] = pending[j] && code != 2'd0 ? code - 2'd1 : code;
+              end
+            end
+          end
+          free[port] = entry_free[port][taken[port]];
+        end
+      end
+
+      // bank choice, a maximum matching of the heads of each region to its three banks
+      // At K = 3 six ports at full link load bring as many records to a region as it
+      // writes, so a bank left idle while a head could have used it is never made up. The
+      // banks take their heads one after the other, from a first bank that moves every
+      // cycle. Each takes only heads that leave the most writes to the banks after it, and
+      // among those the first in service order.
+      logic [5:0][K-1:0]      usable;
+      logic [K-1:0][5:0][5:0] served_before;
+
+      always_comb begin
+        for (int p = 0; p < 6; p++) begin
+          for (int j = 0; j < K; j++) begin
+            usable[p][j] = open_bank[p][j] && !bound_busy[K * 32'(head_region[p]) + j];
+          end
+        end
+
+        // service order at a bank: urgent ports, then the head whose cell has more free slots
+        // in the bank, so that a cell fills its first round before its later ones, then the
+        // round robin
+        for (int j = 0; j < K; j++) begin
+          for (int p = 0; p < 6; p++) begin
+            for (int q = 0; q < 6; q++) begin
+              served_before[j][q][p] = q != p && ((urgent[q] && !urgent[p]) ||
+                                       (urgent[q] == urgent[p] && free[q][j] > free[p][j]) ||
+                                       (urgent[q] == urgent[p] && free[q][j] == free[p][j] &&
+                                        rotation_ahead[q][p]));
+            end
+          end
+        end
+      end
+
+      function automatic logic [5:0] first_in_order(input logic [5:0] heads, input logic [5:0][5:0] order);
+        for (int p = 0; p < 6; p++) begin
+          first_in_order[p] = heads[p];
+          for (int q = 0; q < 6; q++) begin
+            if (heads[q] && order[q][p]) begin
+              first_in_order[p] = 1'b0;
+            end
+          end
+        end
+      endfunction
+
+      always_comb begin
+        for (int r = 0; r < 2; r++) begin
+          logic [K-1:0][5:0]      asking;
+          logic [K-1:0][5:0]      ordered;
+          logic [K-1:0][5:0][5:0] ordered_before;
+          logic [K-1:0][5:0]      taken_by;
+          logic [5:0]             leaves_two;
+          logic [5:0]             leaves_one;
+          logic [5:0]             first_heads;
+          logic [5:0]             second_heads;
+          logic [5:0]             third_heads;
+          logic [5:0]             keeps_third;
+
+          for (int j = 0; j < K; j++) begin
+            for (int p = 0; p < 6; p++) begin
+              asking[j][p] = candidate[p] && head_region[p] == 1'(r) && usable[p][j];
+            end
+          end
+          for (int k = 0; k < K; k++) begin
+            ordered[k] = asking[(32'(first_bank) + k) % K];
+            ordered_before[k] = served_before[(32'(first_bank) + k) % K];
+          end
+
+          // first bank: heads that leave two writes to the other banks, else one
+          for (int p = 0; p < 6; p++) begin
+            logic [5:0] second_rest;
+            logic [5:0] third_rest;
+            logic [5:0] either;
+            second_rest = ordered[1] & ~(6'd1 << p);
+            third_rest = ordered[2] & ~(6'd1 << p);
+            either = second_rest | third_rest;
+            leaves_two[p] = second_rest != '0 && third_rest != '0 && (either & (either - 6'd1)) != '0;
+            leaves_one[p] = either != '0;
+          end
+          if ((ordered[0] & leaves_two) != '0) begin
+            first_heads = ordered[0] & leaves_two;
+          end else if ((ordered[0] & leaves_one) != '0) begin
+            first_heads = ordered[0] & leaves_one;
+          end else begin
+            first_heads = ordered[0];
+          end
+          taken_by[0] = first_in_order(first_heads, ordered_before[0]);
+
+          // second bank: heads that leave a write to the third
+          second_heads = ordered[1] & ~taken_by[0];
+          third_heads = ordered[2] & ~taken_by[0];
+          for (int p = 0; p < 6; p++) begin
+            keeps_third[p] = (third_heads & ~(6'd1 << p)) != '0;
+          end
+          if ((second_heads & keeps_third) != '0) begin
+            second_heads = second_heads & keeps_third;
+          end
+          taken_by[1] = first_in_order(second_heads, ordered_before[1]);
+          taken_by[2] = first_in_order(third_heads & ~taken_by[1], ordered_before[2]);
+
+          for (int k = 0; k < K; k++) begin
+            fifo_winner[K * r + (32'(first_bank) + k) % K] = taken_by[k];
+          end
+        end
+      end
+    end else begin : g_choice
+      // bank choice
+      // Each head takes the first open bank from a start spread by its rank among the heads
+      // of its region, so up to K heads with all banks open choose different banks. Each
+      // head also names a second choice for a bank that no head chose first. A bank serves the heads that have some
+      // banks closed before those with every bank open, and a head with every bank open
+      // names second a bank that no restricted head of its region can take, where there is
+      // one, so that a head with a free choice does not take the only banks of the others.
+      logic [5:0][2:0]           rank;
+      logic [5:0][K-1:0]         usable;
+      logic [5:0]                unrestricted;
+      logic [1:0][K-1:0]         restricted_banks;
+      logic [5:0][K-1:0]         second_usable;
+      logic [5:0][K-1:0]         choice;
+      logic [5:0][K-1:0]         second;
+
+      always_comb begin
+        for (int p = 0; p < 6; p++) begin
+          rank[p] = '0;
+          for (int q = 0; q < 6; q++) begin
+            rank[p] = rank[p] + 3'(candidate[q] && head_region[q] == head_region[p] && ahead[q][p]);
+          end
+          usable[p] = '0;
+          for (int j = 0; j < K; j++) begin
+            usable[p][j] = open_bank[p][j] && !bound_busy[K * 32'(head_region[p]) + j];
+          end
+          unrestricted[p] = open_bank[p] == '1;
+        end
+
+        for (int r = 0; r < 2; r++) begin
+          restricted_banks[r] = '0;
+          for (int p = 0; p < 6; p++) begin
+            restricted_banks[r] = restricted_banks[r] |
+                                  (open_bank[p] & {K{candidate[p] && head_region[p] == 1'(r) && !unrestricted[p]}});
+          end
+        end
+
+        for (int p = 0; p < 6; p++) begin
+          logic [K-1:0] spare;
+          spare = usable[p] & ~restricted_banks[head_region[p]];
+          second_usable[p] = unrestricted[p] && spare != '0 ? spare : usable[p];
+        end
+
+        for (int p = 0; p < 6; p++) begin
+          logic [BANK_BITS:0] start;
+          logic               found;
+          start = (BANK_BITS+1)'((32'(first_bank) + 32'(rank[p])) % K);
+          choice[p] = '0;
+          found = 1'b0;
+          for (int offset = 0; offset < K; offset++) begin
+            if (!found && usable[p][(32'(start) + offset) % K]) begin
+              choice[p][(32'(start) + offset) % K] = 1'b1;
+              found = 1'b1;
+            end
+          end
+
+          // the second choice is the first bank found the other way round from the start
+          second[p] = '0;
+          found = 1'b0;
+          for (int offset = 1; offset <= K; offset++) begin
+            if (!found && second_usable[p][(32'(start) + K - offset) % K]) begin
+              second[p][(32'(start) + K - offset) % K] = 1'b1;
+              found = 1'b1;
+            end
+          end
+          second[p] = second[p] & ~choice[p];
+        end
+      end
+
+      // service order of the fifo heads at a bank: urgent ports first, then heads with some
+      // banks closed, then the round robin
+      logic [5:0][5:0] served_before;
+
+      always_comb begin
+        for (int p = 0; p < 6; p++) begin
+          for (int q = 0; q < 6; q++) begin
+            served_before[q][p] = q != p && ((urgent[q] && !urgent[p]) ||
+                                             (urgent[q] == urgent[p] && !unrestricted[q] && unrestricted[p]) ||
+                                             (urgent[q] == urgent[p] && unrestricted[q] == unrestricted[p] &&
+                                              rotation_ahead[q][p]));
+          end
+        end
+      end
+
+      // each bank takes the first of the fifo heads that chose it
+      // A bank that no head chose first takes the last in rank of the heads that chose it
+      // second, which is the one least likely to have won its first choice. A head that wins
+      // both takes its first choice, and its second bank stays idle as it would have without
+      // second choices.
+      logic [NUM_BANKS-1:0][5:0] chosen;
+      logic [NUM_BANKS-1:0][5:0] chosen_second;
+      logic [NUM_BANKS-1:0][5:0] first_winner;
+      logic [NUM_BANKS-1:0][5:0] second_winner;
+      logic [5:0]                first_won;
+
+      always_comb begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          for (int p = 0; p < 6; p++) begin
+            chosen[b][p] = candidate[p] && head_region[p] == 1'(b / K) && choice[p][b % K];
+            chosen_second[b][p] = candidate[p] && head_region[p] == 1'(b / K) && second[p][b % K];
+          end
+          for (int p = 0; p < 6; p++) begin
+            first_winner[b][p] = chosen[b][p];
+            second_winner[b][p] = chosen_second[b][p] && chosen[b] == '0;
+            for (int q = 0; q < 6; q++) begin
+              if (chosen[b][q] && served_before[q][p]) begin
+                first_winner[b][p] = 1'b0;
+              end
+              if (chosen_second[b][q] && ahead[p][q]) begin
+                second_winner[b][p] = 1'b0;
+              end
+            end
+          end
+        end
+        for (int p = 0; p < 6; p++) begin
+          first_won[p] = 1'b0;
+          for (int b = 0; b < NUM_BANKS; b++) begin
+            first_won[p] = first_won[p] | first_winner[b][p];
+          end
+        end
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          for (int p = 0; p < 6; p++) begin
+            fifo_winner[b][p] = first_winner[b][p] || (second_winner[b][p] && !first_won[p]);
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // each bank takes the first bound queue head that asks for it, or else its fifo head; a
+  // fifo head never takes a bank that a bound head holds
   logic [NUM_BANKS-1:0][5:0] bound_winner;
   logic [NUM_BANKS-1:0][5:0] winner;
-  logic [5:0]                first_won;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int p = 0; p < 6; p++) begin
-        chosen[b][p] = candidate[p] && head_region[p] == 1'(b / K) && choice[p][b % K];
-        chosen_second[b][p] = candidate[p] && head_region[p] == 1'(b / K) && second[p][b % K];
-      end
-      for (int p = 0; p < 6; p++) begin
-        first_winner[b][p] = chosen[b][p];
-        second_winner[b][p] = chosen_second[b][p] && chosen[b] == '0;
         bound_winner[b][p] = bound_request[b][p];
         for (int q = 0; q < 6; q++) begin
-          if (chosen[b][q] && served_before[q][p]) begin
-            first_winner[b][p] = 1'b0;
-          end
-          if (chosen_second[b][q] && ahead[p][q]) begin
-            second_winner[b][p] = 1'b0;
-          end
           if (bound_request[b][q] && ahead[q][p]) begin
             bound_winner[b][p] = 1'b0;
           end
         end
-      end
-    end
-    for (int p = 0; p < 6; p++) begin
-      first_won[p] = 1'b0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        first_won[p] = first_won[p] | first_winner[b][p];
-      end
-    end
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int p = 0; p < 6; p++) begin
-        fifo_winner[b][p] = first_winner[b][p] || (second_winner[b][p] && !first_won[p]);
       end
       winner[b] = fifo_winner[b] | bound_winner[b];
     end
@@ -493,6 +657,7 @@ module bank_allocator #(
       move_aside[p] = move_wanted[p] && !grant[p];
     end
   end
+
 
   // grant registers, one cycle ahead of the bank write
   logic [NUM_BANKS-1:0][5:0] winner_cell;
