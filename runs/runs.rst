@@ -537,6 +537,17 @@ where their figures come from. r9 was the first run to reach GDS.
      - not run
      - 164,917 / 188,691
      - 29,022
+   * - r30
+     - eb4a29f (``make place``)
+     - detailed placement failed on one buffer in the notch; timing after a detailed
+       placement by hand (``r30_place.rst``)
+     - -346.2
+     - -128,000
+     - +12.2
+     - not run
+     - not run
+     - 165,512 / not recorded
+     - not recorded
 
 r1 was timed against the SDC that the flow wrote after the floorplan (see r2), so its
 figures are pessimistic by the same fault. From r2b on, timing comes from
@@ -561,7 +572,7 @@ queue and grant register changes), ``r24_place.rst`` (the allocator with two slo
 per bank and the cell count under the ceiling), ``r25_place.rst`` (the registered bound
 lookup and the copies of the take register), ``r26_place.rst`` (three rounds per cell
 as 2-bit counts, over the cell ceiling) and ``r27_place.rst`` (three flags per bank and
-second bank choices). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
+second bank choices) and ``r30_place.rst`` (the present RTL, stopped in detailed placement). ``runs/signoff.csv`` holds the figures of r19's sign-off run, written by ``signoff run
 --record`` in ``make signoff``. From the tree rows on, timing is
 read with propagated clocks and the hold column is no longer with ideal clocks.
 
